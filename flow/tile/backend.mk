@@ -19,6 +19,17 @@ export POST_CTS_TCL           = $(TILE_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 5
 
+# Routed slew ran up to 24% above the placement estimate on one long net in
+# tile-009, so repair_design after the tree aims 20% under the limit
+# (cts_repair.tcl). Placement keeps the stock setting.
+export TILE_SLEW_MARGIN = 20
+
+# Scan feedthrough ports (cts_repair.tcl): hold target and setup floor (ps).
+# tile-009 lost up to 15 ps of port hold between this estimate and the
+# extracted parasitics.
+export TILE_PORT_HOLD_MARGIN = 20
+export TILE_PORT_SETUP_FLOOR = 50
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_DIR)/route_report.tcl

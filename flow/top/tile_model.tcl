@@ -19,7 +19,9 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 read_sdc $views/tau_tile_$corner.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The tile's own estimate: its clock wires as M5, as in its flow. With the platform's
+# 51 ohm/um the model gave 280.7 ps of tile insertion against 220.7 ps routed (top-008).
+source $::env(TILE_DIR)/parasitics.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
