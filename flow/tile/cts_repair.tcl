@@ -54,9 +54,9 @@ proc tile_port_hold {margin floor} {
                 puts "port hold: $name left at [format %.1f $hold] ps, setup [format %.1f $setup] ps"
                 break
             }
-            set net [get_nets -of_objects $port]
-            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name $net] \
-                -load_pins [list $name]
+            # insert_buffer crashes on a port load unless it is given both names
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $name] \
+                -buffer_name port_hold_$added -net_name port_hold_net_$added
             estimate_parasitics -placement
             incr added
         }
