@@ -16,6 +16,9 @@ TOP_PNR_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=5 DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)' \
 	$(TOP_PNR_ORFS_ARGS)
 
+# Routing and the final steps take eight threads, also fixed for every run
+TOP_PNR_ORFS_LATE = $(subst NUM_CORES=5,NUM_CORES=8,$(TOP_PNR_ORFS))
+
 # Stage inputs
 # A stage is redone when its inputs, or an earlier stage's, change in content. The tile's
 # views are read where they stand and are no stage input: the top links the tile as a black
@@ -57,7 +60,7 @@ top-cts: $(TOP_PNR_CTS_STAMP) ## clock tree, SRAM clocks on the register tree, s
 top-route: $(TOP_PNR_ROUTE_STAMP) ## global and detailed routing on M2 to M7 with the reserved M7 tracks kept free
 top-final: $(TOP_PNR_FINAL_STAMP) ## final database, netlist and report
 top-gds: top-final ## GDS of the top with the tile's GDS where it exists
-	$(TOP_PNR_ORFS) do-gds
+	$(TOP_PNR_ORFS_LATE) do-gds
 
 # Layout picture from the final DEF, routing layers only
 TOP_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -120,13 +123,13 @@ $(TOP_PNR_CTS_STAMP): $(TOP_PNR_PLACE_STAMP)
 
 $(TOP_PNR_ROUTE_STAMP): $(TOP_PNR_CTS_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/route-* $(TOP_PNR_STAMPS)/final-*
-	$(TOP_PNR_ORFS) run RUN_SCRIPT=$(abspath flow/top/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt
-	$(TOP_PNR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_PNR_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/top/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_PNR_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_PNR_FINAL_STAMP): $(TOP_PNR_ROUTE_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/final-*
-	$(TOP_PNR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_PNR_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 
 # Early sign-off
