@@ -114,6 +114,65 @@ foreach port [get_ports -filter "direction == output"] {
 }
 utl::info FLW 962 "$hold_swaps buffers on output port paths swapped to RVT."
 
+# Setup by swaps
+# Each cell on a failing setup path moves one flavor faster (R to L, L to
+# SL). A swap is undone when the worst hold slack through the cell falls below
+# zero, or below what it was, since the faster cell also shortens the paths
+# that meet hold with little room (the lane inputs behind their hold buffers).
+proc faster_flavor {name} {
+    if {[regexp {_ASAP7_75t_R$} $name]} {
+        return L
+    }
+    if {[regexp {_ASAP7_75t_L$} $name]} {
+        return SL
+    }
+    return ""
+}
+
+# Paths go stale once a cell changes, so their cells are listed first.
+set setup_cells {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            regsub {/[^/]+$} [get_full_name $pin] {} inst_name
+            if {[lsearch -exact $setup_cells $inst_name] < 0} {
+                lappend setup_cells $inst_name
+            }
+        }
+    }
+}
+
+proc hold_through {inst_name} {
+    set worst INF
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set setup_swaps 0
+foreach inst_name $setup_cells {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set old [[$inst getMaster] getName]
+    set flavor [faster_flavor $old]
+    set before [hold_through $inst_name]
+    if {$flavor eq "" || $before eq "INF" || ![swap_flavor $inst $flavor]} {
+        continue
+    }
+    set after [hold_through $inst_name]
+    if {$after < min(0.0, $before)} {
+        $inst swapMaster [$::db findMaster $old]
+        puts $::swap_script [list swap_master $inst_name $old]
+        continue
+    }
+    incr setup_swaps
+}
+utl::info FLW 963 "$setup_swaps cells on setup paths swapped one flavor faster."
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
