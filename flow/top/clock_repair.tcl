@@ -291,7 +291,7 @@ proc group_arrival {group insertion} {
   return [expr {[arrival $tile clk] + $insertion}]
 }
 
-set stage_delay 15.0
+set stage_delay 16.5
 set stages 0
 for {set round 1} {$round <= 3} {incr round} {
   set arrivals [lmap group $groups {group_arrival $group $tile_insertion}]
@@ -324,58 +324,101 @@ utl::info FLW 943 [format "%d delay stages, group means %s ps." $stages [join [l
 
 # Gate taps
 # The tree builder hangs each clock gate on a leaf like a register and builds the gated
-# branch below it, so the registers behind a gate come late by the gate and its branch
-# (up to 350 ps in top-006). Each gate moves up its own path of the tree to the net whose
-# arrival takes that lateness back, measured rather than counted in buffer levels, because
-# the gate and the long branch of a wide gated group weigh more than a buffer each.
-proc lift_gates {target} {
-  set block [ord::get_db_block]
-  set lifted 0
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
+# branch below it, so the registers behind a gate come late by the gate and its branch.
+# Each such gate gets a buffer of its own on an earlier net of its path, placed at that
+# net's driver, so that the wire to the gate loads the new buffer only. In top-008 the gates
+# hung on a few shared nets directly, which slowed those nets for every register below.
+proc clock_path {leaf} {
+  set path {}
+  set net $leaf
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
     }
-    set clock [$gate findITerm CLK]
-    set leaf [$clock getNet]
-    if {$leaf eq "NULL" || ![free_running $leaf]} {
-      continue
+    set upper [clock_input_net $driver]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
+      break
     }
-    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
-    if {![llength $sinks]} {
-      continue
-    }
-    set late [expr {[mean [lmap sink $sinks {arrival $sink CLK}]] - $target}]
-    if {$late <= 10.0} {
-      continue
-    }
-    set gate_arrival [arrival $gate CLK]
-    set wanted [expr {$gate_arrival - $late}]
-    set best $leaf
-    set best_error $late
-    set net $leaf
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [clock_driver $net]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set upper [clock_input_net $driver]
-      if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
-        break
-      }
-      set error [expr {abs([net_arrival $upper] - $wanted)}]
-      if {$error < $best_error} {
-        set best $upper
-        set best_error $error
-      }
-      set net $upper
-    }
-    if {$best ne $leaf} {
-      $clock disconnect
-      $clock connect $best
-      incr lifted
+    lappend path $upper
+    set net $upper
+  }
+  return $path
+}
+
+proc gated_mean {gate} {
+  return [mean [lmap sink [gated_sinks [[$gate findITerm GCLK] getNet]] {arrival $sink CLK}]]
+}
+
+proc tap_count {tap x y step} {
+  lassign [[clock_driver $tap] getLocation] x0 y0
+  return [expr {max(1, int(ceil((abs($x - $x0) + abs($y - $y0)) / double($step))))}]
+}
+
+# Every tap on a net hangs on one BUFx16f beside that net's driver, so that the net itself
+# carries one more load however many taps it feeds. With each tap on the net directly, a
+# column buffer with 40 taps came 50 ps late for every register below it.
+proc tap_splitter {net} {
+  if {[dict exists $::top_splitters [$net getName]]} {
+    return [dict get $::top_splitters [$net getName]]
+  }
+  lassign [[clock_driver $net] getLocation] x y
+  set name [regsub -all {[^A-Za-z0-9_]+} "[$net getName]_taps" _]
+  set split [feed_buffer $name $::top_splitter_master $x [expr {$y - $::top_row_height}] $net]
+  dict set ::top_splitters [$net getName] $split
+  return $split
+}
+
+# A buffer at the tap's driver and repeaters at most step apart towards (x, y)
+proc tap_chain {name tap x y pins master step} {
+  lassign [[clock_driver $tap] getLocation] x0 y0
+  set count [tap_count $tap $x $y $step]
+  set net [tap_splitter $tap]
+  for {set k 0} {$k < $count} {incr k} {
+    set net [feed_buffer ${name}_$k $master [expr {$x0 + ($x - $x0) * $k / double($count)}] \
+      [expr {$y0 + ($y - $y0) * $k / double($count)}] $net]
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  return [[ord::get_db_block] findInst ${name}_0]
+}
+
+# The nearest net of a path whose arrival, with about 35 ps for the splitter and each tap
+# buffer, is no later than wanted, or else the top of the path
+proc choose_tap {path x y step wanted} {
+  for {set index 0} {$index < [llength $path]} {incr index} {
+    set tap [lindex $path $index]
+    if {[net_arrival $tap] + 35.0 * ([tap_count $tap $x $y $step] + 1) <= $wanted} {
+      return $index
     }
   }
-  return $lifted
+  return [expr {[llength $path] - 1}]
+}
+
+# A tap that is late by more than 10 ps moves one net up, and one that is early by more
+# than 10 ps gets delay stages in front of its buffer.
+proc adjust_tap {entry error} {
+  lassign $entry name head path choice delays
+  if {$error > 10.0 && $choice < [llength $path] - 1} {
+    incr choice
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect [tap_splitter [lindex $path $choice]]
+  } elseif {$error < -10.0} {
+    set count [expr {int(round(-$error / $::top_stage_delay))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set input [$head findITerm A]
+      set tap [$input getNet]
+      lassign [$head getLocation] x y
+      $input disconnect
+      $input connect [feed_buffer ${name}_delay_$delays $::top_delay_master $x [expr {$y + $::top_row_height}] $tap]
+      set head [[ord::get_db_block] findInst ${name}_delay_$delays]
+      incr delays
+    }
+  }
+  return [list $name $head $path $choice $delays]
 }
 
 set free_arrivals [lmap register $registers {arrival $register CLK}]
@@ -383,11 +426,125 @@ set band_target [mean $free_arrivals]
 utl::info FLW 938 [format "Free-running registers: %d, arrival %.1f to %.1f ps, mean %.1f ps." \
   [llength $registers] [tcl::mathfunc::min {*}$free_arrivals] [tcl::mathfunc::max {*}$free_arrivals] $band_target]
 
-# The second pass corrects for the load that the first put on the upper nets.
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set lifted [lift_gates $band_target]
+set ::top_delay_master $delay_master
+set ::top_stage_delay $stage_delay
+set ::top_row_height $row_height
+set ::top_splitter_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set ::top_splitters [dict create]
+set tap_step [expr {70 * $dbu}]
+set gate_master [$db findMaster BUFx8_ASAP7_75t_L]
+set taps {}
+set tapped_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set leaf [[$gate findITerm CLK] getNet]
+  if {$leaf eq "NULL" || ![free_running $leaf]} {
+    continue
+  }
+  if {![llength [gated_sinks [[$gate findITerm GCLK] getNet]]]} {
+    continue
+  }
+  set late [expr {[gated_mean $gate] - $band_target}]
+  set path [clock_path $leaf]
+  if {$late <= 10.0 || ![llength $path]} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set choice [choose_tap $path $x $y $tap_step [expr {[arrival $gate CLK] - $late}]]
+  set name [regsub -all {[^A-Za-z0-9_]+} "[$gate getName]_tap" _]
+  set head [tap_chain $name [lindex $path $choice] $x $y [list [$gate findITerm CLK]] $gate_master $tap_step]
+  lappend taps [list $name $head $path $choice 0]
+  lappend tapped_gates $gate
+}
+measure
+utl::info FLW 935 "[llength $taps] clock gates on taps of their own."
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set errors {}
+  set changed 0
+  set next {}
+  foreach entry $taps gate $tapped_gates {
+    set error [expr {[gated_mean $gate] - $band_target}]
+    lappend errors $error
+    set adjusted [adjust_tap $entry $error]
+    if {$adjusted ne $entry} {
+      incr changed
+    }
+    lappend next $adjusted
+  }
+  set taps $next
+  utl::info FLW 947 [format "Gate taps, pass %d: gated groups %.1f to %.1f ps against %.1f ps, %d taps changed." \
+    $pass [expr {[tcl::mathfunc::min {*}$errors] + $band_target}] \
+    [expr {[tcl::mathfunc::max {*}$errors] + $band_target}] $band_target $changed]
+  if {!$changed} {
+    break
+  }
   measure
-  utl::info FLW 935 "Pass $pass: $lifted clock gates moved up the tree."
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM is clocked from the path of its nearest free-running register, 50 ps ahead of
+# the band. That covers the macro's 50 ps input hold without a chain of hold buffers on its
+# 144 inputs, and gives the read data the same time back towards the capturing registers. A
+# gated net would stop the SRAM. Both clock pins of a macro hang on a BUFx12 tap of their
+# own, because with the 25 fF pins on shared nets the slew there reached 700 ps and the
+# registers below came up to 300 ps late.
+set sram_master [$db findMaster BUFx12_ASAP7_75t_L]
+set sram_wanted [expr {$band_target - 50.0}]
+set pins_of [dict create]
+foreach entry $::top_sram_clock_pins {
+  lassign $entry inst_name pin_name
+  dict lappend pins_of $inst_name [[$block findInst $inst_name] findITerm $pin_name]
+}
+set sram_taps {}
+set sram_pins {}
+dict for {inst_name pins} $pins_of {
+  set pin_box [[lindex $pins 0] getBBox]
+  set nearest ""
+  set best 1e18
+  foreach register $registers {
+    set d [distance $pin_box [$register getBBox]]
+    if {$d < $best} {
+      set best $d
+      set nearest $register
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  set path [concat [list $leaf] [clock_path $leaf]]
+  lassign [center $pin_box] x y
+  set choice [choose_tap $path $x $y $tap_step $sram_wanted]
+  set name [regsub -all {[^A-Za-z0-9_]+} "${inst_name}_clock" _]
+  set head [tap_chain $name [lindex $path $choice] $x $y $pins $sram_master $tap_step]
+  lappend sram_taps [list $name $head $path $choice 0]
+  lappend sram_pins [lindex $pins 0]
+}
+measure
+
+proc pin_arrival {iterm} {
+  return [arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set sram_arrivals [lmap pin $sram_pins {pin_arrival $pin}]
+  set changed 0
+  set next {}
+  foreach entry $sram_taps pin_arrival_now $sram_arrivals {
+    set adjusted [adjust_tap $entry [expr {$pin_arrival_now - $sram_wanted}]]
+    if {$adjusted ne $entry} {
+      incr changed
+    }
+    lappend next $adjusted
+  }
+  set sram_taps $next
+  utl::info FLW 932 [format "SRAM taps, pass %d: %d macros at %.1f to %.1f ps against %.1f ps, %d taps changed." \
+    $pass [llength $sram_pins] [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+    $sram_wanted $changed]
+  if {!$changed} {
+    break
+  }
+  measure
 }
 
 # Unloaded clock buffers
@@ -427,47 +584,33 @@ for {set pass 0} {$pass < 40} {incr pass} {
 utl::info FLW 934 "$removed clock buffers without a load removed."
 measure
 
-# SRAM clock pins on the register tree
-# Each SRAM is clocked from the path of its nearest free-running register, at the net whose
-# arrival is closest to 50 ps ahead of the band. That covers the macro's 50 ps input hold
-# without a chain of hold buffers on its 144 inputs, and gives the read data the same time
-# back towards the capturing registers. A gated net would stop the SRAM.
-set joined 0
-foreach entry $::top_sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set sram [$block findInst $inst_name]
-  set sram_box [[$sram findITerm $pin_name] getBBox]
-  set nearest ""
-  set best 1e18
-  foreach register $registers {
-    set d [distance $sram_box [$register getBBox]]
-    if {$d < $best} {
-      set best $d
-      set nearest $register
-    }
-  }
-  set wanted [expr {$band_target - 50.0}]
-  set net [[$nearest findITerm CLK] getNet]
-  set tap $net
-  set best_error 1e18
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set error [expr {abs([net_arrival $net] - $wanted)}]
-    if {$error < $best_error} {
-      set tap $net
-      set best_error $error
-    }
-    set net [clock_input_net [clock_driver $net]]
-  }
-  [$sram findITerm $pin_name] connect $tap
-  incr joined
-}
-measure
-utl::info FLW 932 "$joined SRAM clock pins joined to the register tree."
-
 set band_arrivals [lmap sink $band_sinks {arrival $sink CLK}]
 set band_mean [mean $band_arrivals]
 utl::info FLW 939 [format "clk registers of the band: %d, arrival %.1f to %.1f ps, mean %.1f ps." \
   [llength $band_sinks] [tcl::mathfunc::min {*}$band_arrivals] [tcl::mathfunc::max {*}$band_arrivals] $band_mean]
+
+# Arrivals over the band and the tiles
+# A tile's registers count at its pin arrival plus the insertion delay from its Liberty.
+foreach register $registers {
+  set is_free([$register getName]) 1
+}
+set gated_arrivals {}
+foreach sink $band_sinks {
+  if {![info exists is_free([$sink getName])]} {
+    lappend gated_arrivals [arrival $sink CLK]
+  }
+}
+set free_arrivals [lmap register $registers {arrival $register CLK}]
+set tile_arrivals [lmap feed $feeds {expr {[arrival [$block findInst [lindex $feed 0]] clk] + $tile_insertion}}]
+set all_arrivals [concat $free_arrivals $gated_arrivals $tile_arrivals]
+foreach kind {free gated tile} {
+  set values [set ${kind}_arrivals]
+  utl::info FLW 948 [format "Arrival, %s: %d, %.1f to %.1f ps, mean %.1f ps." $kind [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+}
+set earliest [tcl::mathfunc::min {*}$all_arrivals]
+set latest [tcl::mathfunc::max {*}$all_arrivals]
+utl::info FLW 946 [format "Arrival over band and tiles: %.1f to %.1f ps, spread %.1f ps." $earliest $latest [expr {$latest - $earliest}]]
 
 
 # Constraints with the tree built
@@ -486,13 +629,42 @@ report_clock_latency -digits 1 -include_internal_latency
 # mostly on the fetch_ready input paths. Hold repair runs to the end.
 repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_MOVES)
 
+# Hold with the HB delay cells
+# The platform's *xp* pattern bars the HB cells, which give about twice the hold delay per
+# area of a BUFx2, so they are freed for this pass only, as in the tile's flow.
 # Hold repair stops with RSZ-0060 once its buffers reach a fifth of the cells, which ended
-# the whole stage in top-008 with the scan paths included. What it placed until then stays.
+# the whole stage in top-008. What it placed until then stays.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
+unset_dont_use $delay_cells
 if {[catch {repair_timing_helper -hold} message]} {
   utl::warn FLW 945 "Hold repair stopped: $message"
 }
+set_dont_use $delay_cells
 detailed_placement
 estimate_parasitics -placement
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# Hold buffer share
+# Counted as in the cell check: macros, fill and tap cells out, hold<n> cells from the resizer.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+utl::info FLW 949 [format "Hold buffers: %d cells, %.1f of %.1f um2 (%.2f%%)." \
+  $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
