@@ -30,3 +30,7 @@ tile-009,2026-12-20,tile,final,b2428f8,-2.2,-2.2,-6.1,0,0,6677.5,46192,routed an
 ci-003,2026-12-20,both,ci,f391969,,,,,,,,make test from a clean clone with an empty HOME: 24 min; 6 passed 0 failed (model, lock, bench with coverage and mutants, tile to global placement with early sign-off, four-state, top early sign-off); later commits touch docs, runs, pending and own checks only
 checks-006,2026-12-20,both,final,1175dfd,,,,,,,,make checks-bad on the routed tile and the top-008 placement: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input
 top-009,2026-12-20,top,final,7b7bd74,-379.5,-55727.2,-152.6,772,4554,11724.6,75064,detailed route of the top-008 global route stopped after three passes (31719 5837 4554 markers); 14 clock nets renamed so the netlist reads back; flow report with extracted parasitics per corner; flat check across levels: insertion 812.2 ps and skew 335.4 ps at slow, setup -299.0 ps and hold -184.6 ps; 17 scan chains shift through the final netlists; sign-off setup -404 ps and hold -150 ps, 388 slew pins, 224 shorts
+tile-010,2026-12-20,tile,final,24d00ef,-3.1,-36.6,-4.8,0,0,6674.2,46222,rebuilt from synthesis; slew repair after the tree with a 20% margin and a delay cell at each ft_scan_out and up_scan_en; routed clean in 81 min on 8 threads; ECO swaps 17 port buffers to RVT and 111 setup cells faster; hold buffers 5.90%; SLVT 19.4%; clock arrival 183.1-252.5 ps; sign-off setup met and hold -4.8 ps on 3 feedthrough ports
+top-010,2026-12-20,top,cts,0708a9e,-64.1,-2284.4,6.6,,,11703.5,,same placement as the baseline tree of the top-008 scripts (-118.0 ps setup and -158.4 ps hold after repair with 14844 hold buffers and RSZ-0060); gate and SRAM taps with splitters; band and tiles 522.0-589.5 ps; 10037 hold buffers (8.75%); tile model insertion 226.4 ps
+top-010,2026-12-20,top,global_route,0708a9e,-128.0,-14199.2,-64.1,881,,,,own global route step with 5 extra iterations on 8 threads; overflow over column 3's record macros as before (baseline tree on the same placement 935)
+top-011,2026-12-20,top,global_route,53e0820,,,,142,,,,trial global route of placed databases without clock tree: base 366 horizontal overflows; record pins reordered 468; with a soft blockage over column 3's corridor 142; kept as a patch (runs/top-011-congestion.diff)
