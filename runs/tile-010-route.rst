@@ -103,8 +103,30 @@ met and only the port hold short, and ``electrical`` passed::
          fail output_hold/func/FF: -0.004759 ns (at least 0), up_scan_out[0] to ft_scan_out[0];
          3 of 511 endpoints miss, by 0.007054 ns in all
 
-The first run also failed ``electrical`` on its old pending row, which
-nothing fails under any more. The row was removed and the run repeated.
+The first run (``-j 4``) also failed ``electrical`` on its old pending row,
+which nothing fails under any more, and ``clocks`` on one register's clock
+pin::
+
+   fail slew/func/TT: 64.651 ps (at most 60), receiver.write_pointer[0]$_SDFFE_PN0P_/CLK; 1 of 6557 pins over
+
+The electrical row was removed, a row for the clock slew added, and the run
+repeated (``-j 3``, 66 minutes to its DRC)::
+
+   SIGNOFF OPEN tau_tile (not signed off): 24 passed; open: slack, clocks
+
+=============================  ==============================
+sign-off figure                tile-010
+=============================  ==============================
+setup slack, SS                +0.4 ps
+hold slack, FF                 -4.8 ps
+clock skew / mean latency, SS  64.0 / 212.7 ps
+clock slew, TT                 64.7 ps at one pin
+DRC (36 of 140 windows)        0
+LVS (metal trace)              pass
+static IR drop                 0.31% (2.2 mV)
+power, workload, TT            15.15 mW
+utilization                    56.6% of the core
+=============================  ==============================
 
 Open
 ----
