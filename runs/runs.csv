@@ -34,3 +34,5 @@ tile-010,2026-12-20,tile,final,24d00ef,-3.1,-36.6,-4.8,0,0,6674.2,46222,rebuilt 
 top-010,2026-12-20,top,cts,0708a9e,-64.1,-2284.4,6.6,,,11703.5,,same placement as the baseline tree of the top-008 scripts (-118.0 ps setup and -158.4 ps hold after repair with 14844 hold buffers and RSZ-0060); gate and SRAM taps with splitters; band and tiles 522.0-589.5 ps; 10037 hold buffers (8.75%); tile model insertion 226.4 ps
 top-010,2026-12-20,top,global_route,0708a9e,-128.0,-14199.2,-64.1,881,,,,own global route step with 5 extra iterations on 8 threads; overflow over column 3's record macros as before (baseline tree on the same placement 935)
 top-011,2026-12-20,top,global_route,53e0820,,,,142,,,,trial global route of placed databases without clock tree: base 366 horizontal overflows; record pins reordered 468; with a soft blockage over column 3's corridor 142; kept as a patch (runs/top-011-congestion.diff)
+top-010,2026-12-20,top,final,0708a9e,-209.2,-33022.9,-57.2,881,267,11703.5,70563,13 detailed routing passes on 8 threads (191 min); every marker over record macro u_rec3_2; flat check: insertion 614.2 ps and skew 158.7 ps at slow, 442.0 ps and 133.9 ps at fast, setup -209.2/+25.8 ps, hold -12.4/-57.2 ps; 17 scan chains shift; sign-off setup -209 ps (840 endpoints) and hold -57 ps (136), 270 slew pins, 33 shorts; drc not reported at the close (36 of 331 windows)
+ci-004,2026-12-20,both,ci,0708a9e,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 31 min on a loaded machine; 6 passed 0 failed; later commits change docs, runs and signoff/pending, whose early sign-off runs of both levels were repeated (PARTIAL, exit 0)

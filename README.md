@@ -10,8 +10,10 @@ at the slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-The design is **not signed off**. Both levels are routed to GDS and have a
-full sign-off report, and every miss is listed in `signoff/pending` with its
+The design is **not signed off**. Both levels are routed to GDS. The tile
+has a full sign-off report (SIGNOFF OPEN). The top's full run had reported
+every check but clocks, drc and levels when the session closed, so the top
+still has no DRC count. Every miss is listed in `signoff/pending` with its
 figure. The RTL is frozen at commit `cd3441a` (see the specification's
 introduction). The build folder was empty at the start of runs tile-010 and
 top-010, so both levels were rebuilt from synthesis by the make targets below.
@@ -50,9 +52,24 @@ the fast corner hold.
 | tile clock slew, TT | at most 60 ps | 64.7 ps at one clock pin | tile-010 |
 | tile SLVT share | at most 35% | 19.4% | tile-010 |
 | tile hold buffers, share of cell area | under 8% | 5.90% | tile-010 |
-TOPROWS
+| top's own cells | about 16,000 | 40,636 synthesized, 70,563 final | rtl-001, top-010 |
+| top setup WNS / TNS, slow | 0 | -209.2 / -33,023 ps (flow); -209 ps, 840 endpoints (sign-off) | top-010 |
+| top setup WNS, fast | 0 | met (sign-off, FF) | top-010 |
+| top hold WNS, fast | 0 | -57.2 ps (flow); -57 ps, 136 endpoints (sign-off) | top-010 |
+| top routing markers | 0 | 267, all over one record macro | top-010 |
+| top global route overflow | 0 | 881 | top-010 |
+| top DRC | clean | not counted: the deck had checked 36 of its 331 windows when the session closed | top-010 |
+| top hold buffers, share of cell area | under 10% | 8.75% (10,037 cells) | top-010 |
+| top SLVT share | at most 35% | 11.0% | top-010 |
+| top slew, SS | at most 320 ps | 270 pins over, worst 872 ps | top-010 |
+| flat clock, all registers, slow | skew 100 ps, insertion at most 595 ps | skew 158.7 ps, insertion 614.2 ps | top-010 |
+| flat clock, all registers, fast | skew 100 ps, insertion at most 595 ps | skew 133.9 ps, insertion 442.0 ps | top-010 |
+| flat timing, both levels | 0 | setup -209.2 ps, hold -12.4 ps (slow); setup +25.8 ps, hold -57.2 ps (fast) | top-010 |
+| scan chains, shift through the final netlists | all | tile 4 of 4, top 17 of 17 (68,811 flops) | tile-010, top-010 |
+| channels between tiles | at most 10 um | 9.99 and 9.98 um | top-010 |
+| reserved M7 tracks used | 0 | 0 of 13,575 M7 shapes, routed | top-010 |
 | block outline | about 450 x 226 um | 586.27 x 271.35 um | top-005 |
-| full sign-off | SIGNOFF PASS | SIGNOFFROW | tile-010, top-010 |
+| full sign-off | SIGNOFF PASS | tile OPEN (slack, clocks); top reported all but clocks, drc and levels, open on slack, electrical, lvs (33 shorts) and routing | tile-010, top-010 |
 
 ## Documents
 
@@ -93,7 +110,14 @@ CI runs `.ci/run`, which installs make, rsync, gzip and pytest and then calls
 These stand beside `signoff` and check what it leaves to the project. Each
 has been seen to fail on a broken copy of its input (`make checks-bad`).
 
-CHECKROWS
+| check | what it reads | result |
+|---|---|---|
+| floorplan, pins, layers, utilization of the tile | placed tile | pass, 51.7% (tile-010) |
+| scan shift through every chain | final netlists | pass, tile 4 chains, top 17 chains of 68,811 flops (tile-010, top-010) |
+| SLVT share and hold-buffer area | final databases | pass, tile 19.4% and 5.90%, top 11.0% and 8.75% (tile-010, top-010) |
+| four-state simulation after reset | RTL in Icarus | pass, tile and top (top-010) |
+| channels, crossings, tied inputs, reserved M7 tracks, macros | final top database | pass (top-010) |
+| flat clock and timing over tiles and top, both corners | final netlists and SPEF | fail, see Open items (top-010) |
 
 ## Open items
 
@@ -106,7 +130,15 @@ The full list, with figures, is `signoff/pending`. In short:
   incremental route of two such cells had not finished after 29 minutes, so
   the fix goes in ahead of the next route. One clock pin of the tile is at
   64.7 ps of slew against 60 ps at TT.
-OPENTOP
+- The top's new clock tree (taps of their own for clock gates and SRAMs)
+  brought the latest register to 614.2 ps and the flat skew to 158.7 ps at
+  the slow corner, from 812.2 ps and 335.4 ps in top-009, but both are still
+  over their limits. Two lane-queue gate groups of the crossbar are spread
+  over 200 um and set both ends. Setup misses by up to 209 ps at clock-gate
+  enables, and hold by up to 57 ps on scan inputs of the latest group
+  (top-010). Hold buffers take 8.75% of the cell area, under the 10% limit.
+- The top's detailed route left 267 markers, all over one record macro of
+  column 3, and 270 pins over the slew limit (top-010).
 - The top's global route keeps its overflow over column 3's record macros.
   The cause and a pin order with a placement blockage that cut the horizontal
   overflow from 366 to 142 in a trial are in run top-011; the change restarts
