@@ -36,3 +36,4 @@ top-010,2026-12-20,top,global_route,0708a9e,-128.0,-14199.2,-64.1,881,,,,own glo
 top-011,2026-12-20,top,global_route,53e0820,,,,142,,,,trial global route of placed databases without clock tree: base 366 horizontal overflows; record pins reordered 468; with a soft blockage over column 3's corridor 142; kept as a patch (runs/top-011-congestion.diff)
 top-010,2026-12-20,top,final,0708a9e,-209.2,-33022.9,-57.2,881,267,11703.5,70563,13 detailed routing passes on 8 threads (191 min); every marker over record macro u_rec3_2; flat check: insertion 614.2 ps and skew 158.7 ps at slow, 442.0 ps and 133.9 ps at fast, setup -209.2/+25.8 ps, hold -12.4/-57.2 ps; 17 scan chains shift; sign-off setup -209 ps (840 endpoints) and hold -57 ps (136), 270 slew pins, 33 shorts; drc not reported at the close (36 of 331 windows)
 ci-004,2026-12-20,both,ci,0708a9e,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 31 min on a loaded machine; 6 passed 0 failed; later commits change docs, runs and signoff/pending, whose early sign-off runs of both levels were repeated (PARTIAL, exit 0)
+checks-007,2026-12-20,both,final,03fe237,,,,,,,,make checks-bad on the final databases of tile-010 and top-010: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input

@@ -108,7 +108,8 @@ CI runs `.ci/run`, which installs make, rsync, gzip and pytest and then calls
 ## Own checks
 
 These stand beside `signoff` and check what it leaves to the project. Each
-has been seen to fail on a broken copy of its input (`make checks-bad`).
+has been seen to fail on a broken copy of its input (`make checks-bad`, run
+checks-007 on the outputs of tile-010 and top-010).
 
 | check | what it reads | result |
 |---|---|---|
