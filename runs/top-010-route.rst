@@ -132,6 +132,6 @@ had reported 40 minutes in, the passing ones on one line::
 ``clocks``, ``drc`` and ``levels`` had not reported. The DRC
 deck runs on 331 windows of 10 um, a fifth of the die, in parallel. It had
 checked 36 of them, at about 2.6 minutes a window, so the run needed
-about two more hours, and it was stopped with the session. The top still has
+about two more hours, and it was stopped there. The top still has
 no DRC count, and ``runs/signoff.csv`` has no top figures from this run,
 since ``--record`` writes them at the end.

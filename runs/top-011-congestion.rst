@@ -70,7 +70,7 @@ Fix
 
 Two floorplan changes, both restarting the top from the floorplan. They are
 kept as a patch against ``53e0820`` in ``runs/top-011-congestion.diff`` and
-are not in the flow yet, because the top of this session (top-010) was
+are not in the flow yet, because the top of run top-010 was
 already past placement when the trials ended:
 
 * ``flow/top/pins.tcl`` fills the east edge with column 3's record port

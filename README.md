@@ -12,7 +12,7 @@ at the slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 
 The design is **not signed off**. Both levels are routed to GDS. The tile
 has a full sign-off report (SIGNOFF OPEN). The top's full run had reported
-every check but clocks, drc and levels when the session closed, so the top
+every check but clocks, drc and levels when the run was stopped, so the top
 still has no DRC count. Every miss is listed in `signoff/pending` with its
 figure. The RTL is frozen at commit `cd3441a` (see the specification's
 introduction). The build folder was empty at the start of runs tile-010 and
@@ -58,7 +58,7 @@ the fast corner hold.
 | top hold WNS, fast | 0 | -57.2 ps (flow); -57 ps, 136 endpoints (sign-off) | top-010 |
 | top routing markers | 0 | 267, all over one record macro | top-010 |
 | top global route overflow | 0 | 881 | top-010 |
-| top DRC | clean | not counted: the deck had checked 36 of its 331 windows when the session closed | top-010 |
+| top DRC | clean | not counted: the deck had checked 36 of its 331 windows when the run was stopped | top-010 |
 | top hold buffers, share of cell area | under 10% | 8.75% (10,037 cells) | top-010 |
 | top SLVT share | at most 35% | 11.0% | top-010 |
 | top slew, SS | at most 320 ps | 270 pins over, worst 872 ps | top-010 |
