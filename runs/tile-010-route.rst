@@ -1,5 +1,5 @@
 tile-010: the tile rebuilt from synthesis, with slew and port hold repair before routing
-=======================================================================================
+========================================================================================
 
 The build folder started empty, so the tile was rebuilt from synthesis with
 ``make tile-place``, ``make tile-views`` and ``make tile-picture``: placement

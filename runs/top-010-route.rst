@@ -28,17 +28,17 @@ in the baseline tree on the same placement (935)::
 Detailed route
 --------------
 
-=========  =========  ==============
-pass       markers    minutes
-=========  =========  ==============
-0          30,670     22
-1          5,595      21
-2          4,110      12
-3          493        13
-4 to 10    385 to 347 3 to 9 each
-11         325        about 35
-12         267        about 20
-=========  =========  ==============
+==========  ==========  ==============
+pass        markers     minutes
+==========  ==========  ==============
+0           30,670      22
+1           5,595       21
+2           4,110       12
+3           493         13
+4 to 10     385 to 347  3 to 9 each
+11          325         about 35
+12          267         about 20
+==========  ==========  ==============
 
 The router took 191 minutes. Two of its late passes spent most of their time
 in one region on one thread. Every one of the 267 markers left lies over the
@@ -102,7 +102,7 @@ hold endpoints short, FF       9,120 (sign-off)  136 (sign-off)
 hold WNS, fast (flow)          -152.6            -57.2
 routing markers                4,554 (3 passes)  267 (13 passes)
 global route overflow          772               881
-slew pins over 320 ps, SS     388 (sign-off)    270 (sign-off)
+slew pins over 320 ps, SS      388 (sign-off)    270 (sign-off)
 =============================  ================  ================
 
 Sign-off
