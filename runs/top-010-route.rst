@@ -9,6 +9,10 @@ that of the same run, made by ``make top-place`` from an empty build folder,
 and the tile is timed by its routed views of tile-010 from the final report
 on.
 
+The clock tree stage ran by ``make top-cts`` in a second checkout of the
+same commit, whose stage hashes matched, and its stage folder was copied into
+the build folder, so that ``make top-route`` started from it.
+
 Global route
 ------------
 
