@@ -3,14 +3,14 @@ top-010: the top routed on the new clock tree
 
 This run took the clock tree database of top-010 (``runs/top-010-clock-tree.rst``)
 through ``make top-route``, ``make top-gds`` and ``make top-picture``, with
-routing and the final steps on eight threads and the full twelve passes of
-detailed routing that the configuration asks for. The top's placement is
+routing and the final steps on eight threads and all thirteen passes of
+detailed routing that the configuration asks for (``DETAILED_ROUTE_END_ITERATION = 12``). The top's placement is
 that of the same run, made by ``make top-place`` from an empty build folder,
 and the tile is timed by its routed views of tile-010 from the final report
 on.
 
-The clock tree stage ran by ``make top-cts`` in a second checkout of the
-same commit, whose stage hashes matched, and its stage folder was copied into
+The clock tree stage ran by ``make top-cts`` in a second checkout with the
+same stage inputs, whose stage hashes matched, and its stage folder was copied into
 the build folder, so that ``make top-route`` started from it.
 
 Global route
