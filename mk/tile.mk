@@ -1,6 +1,7 @@
 # tau_tile: synthesis to GDS, views, sign-off and CI
 
 include flow/common/dont_use.mk
+include flow/tile/eco.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 TILE_BUILD   := $(BUILD)/tile
@@ -34,7 +35,8 @@ TILE_CTS_INPUTS := flow/tile/backend.mk flow/tile/parasitics.tcl flow/tile/cts_r
 	flow/tile/summary.tcl
 TILE_GRT_INPUTS := flow/tile/route_layers.tcl flow/tile/route_report.tcl
 TILE_ROUTE_INPUTS :=
-TILE_ECO_INPUTS := flow/tile/eco.tcl flow/tile/eco_apply.tcl
+TILE_ECO_INPUTS := flow/tile/eco.tcl flow/tile/eco_apply.tcl flow/tile/eco_route_plan.tcl \
+	flow/tile/eco_route.tcl flow/tile/eco.mk
 TILE_FINAL_INPUTS := flow/tile/final_report.tcl flow/tile/scan_trace.tcl
 TILE_VIEWS_INPUTS := flow/tile/views.tcl constraints/tau_tile_func.sdc constraints/tau_tile_shift.sdc
 
@@ -117,13 +119,32 @@ $(TILE_ROUTE_STAMP): $(TILE_GRT_STAMP)
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_routed.odb
 	touch $@
 
-# The ECO reads the copy that detailed routing left and writes 5_route.odb.
+# The ECO reads the copy that detailed routing left and writes 5_route.odb in
+# three steps: threshold swaps on the routed tile (5_route_swapped.odb), the
+# cell ECO with its routing (5_route_eco_routed.odb), and swaps again.
+TILE_ECO_RUN = $(TILE_ORFS_LATE) run
+
 $(TILE_ECO_STAMP): $(TILE_ROUTE_STAMP)
 	rm -f $(TILE_STAMPS)/eco-* $(TILE_STAMPS)/final-* $(TILE_STAMPS)/gds-* $(TILE_STAMPS)/views-*
-	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	rm -f $(TILE_RESULTS)/5_route_swapped.odb $(TILE_RESULTS)/5_route_eco_routed.odb $(TILE_RESULTS)/5_route_eco_cells.tcl
+	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
+		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 		> $(TILE_BUILD)/eco.log 2>&1 || { tail -30 $(TILE_BUILD)/eco.log; exit 1; }
-	$(TILE_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
+	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
+		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
 		> $(TILE_BUILD)/eco_apply.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_apply.log; exit 1; }
+	TILE_ECO_INPUT=5_route_swapped.odb \
+		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route_plan.tcl) RUN_LOG_NAME_STEM=5_6_eco_plan \
+		> $(TILE_BUILD)/eco_plan.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_plan.log; exit 1; }
+	TILE_ECO_INPUT=5_route_swapped.odb TILE_ECO_OUTPUT=5_route_eco_routed.odb \
+		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
+		> $(TILE_BUILD)/eco_route.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_route.log; exit 1; }
+	TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
+		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco \
+		> $(TILE_BUILD)/eco_2.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_2.log; exit 1; }
+	TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
+		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_9_eco_apply \
+		> $(TILE_BUILD)/eco_apply_2.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_apply_2.log; exit 1; }
 	touch $@
 
 $(TILE_FINAL_STAMP): $(TILE_ECO_STAMP)

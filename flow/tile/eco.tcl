@@ -1,12 +1,14 @@
-# Last repair on the routed tile, by threshold swaps only
+# Repair on the routed tile by threshold swaps only
 # A swap between the L, R and SL flavors keeps the footprint and pins, so the
 # routed wires stay valid and only the GDS is written again. This session
-# times the routed copy on extracted wires and writes the swaps to a script.
-# Extraction drops the router's patches from the database, so eco_apply.tcl
-# makes the swaps in a fresh session and writes 5_route.odb.
+# times the routed database TILE_ECO_INPUT on extracted wires and writes the
+# swaps to the script TILE_ECO_SWAPS. Extraction drops the router's patches
+# from the database, so eco_apply.tcl makes the swaps in a fresh session.
+# The stage runs twice: on the tile as detailed routing left it, and again
+# after the cell ECO (eco_route.tcl) has routed its new nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route.sdc
+load_design $::env(TILE_ECO_INPUT) 5_route.sdc
 set db [ord::get_db]
 
 set ::clock_tree_built 1
@@ -25,9 +27,24 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
-set swap_script [open $::env(RESULTS_DIR)/5_route_eco_swaps.tcl w]
+set swap_script [open $::env(RESULTS_DIR)/$::env(TILE_ECO_SWAPS) w]
+
+# Cells of the clock network are never swapped: the tree is balanced on
+# their delays.
+proc in_clock_network {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
 
 proc swap_flavor {inst flavor} {
+    if {[in_clock_network $inst]} {
+        return 0
+    }
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $name -> base old] || $old eq $flavor} {
         return 0
@@ -129,49 +146,83 @@ proc faster_flavor {name} {
     return ""
 }
 
-# Paths go stale once a cell changes, so their cells are listed first.
-set setup_cells {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-            regsub {/[^/]+$} [get_full_name $pin] {} inst_name
-            if {[lsearch -exact $setup_cells $inst_name] < 0} {
-                lappend setup_cells $inst_name
+# Paths go stale once a cell changes, so the output pins of their cells are
+# listed first. Pins are kept as timing objects: a name with brackets reads
+# differently in the timer and in the database.
+proc path_output_pins {delay} {
+    set pins {}
+    set names {}
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name $pin]
+            if {![dict exists $names $name]} {
+                dict set names $name 1
+                lappend pins $pin
             }
         }
     }
+    return $pins
 }
 
-proc hold_through {inst_name} {
-    set worst INF
-    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
-        set slack [get_property $pin slack_min]
-        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
-            set worst $slack
+proc slack_at {pin delay} {
+    set slack [get_property $pin slack_$delay]
+    if {$slack eq "INF"} {
+        return INF
+    }
+    return $slack
+}
+
+# A swap on the cell of each pin, kept while the other side's slack at the
+# pin stays at least min(0, what it was).
+proc swap_along {pins direction} {
+    set count 0
+    if {$direction eq "faster"} {
+        set guard min
+    } else {
+        set guard max
+    }
+    foreach pin $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set old [[$inst getMaster] getName]
+        set flavor [${direction}_flavor $old]
+        set before [slack_at $pin $guard]
+        if {$flavor eq "" || $before eq "INF" || ![swap_flavor $inst $flavor]} {
+            continue
         }
+        if {[slack_at $pin $guard] < min(0.0, $before)} {
+            $inst swapMaster [$::db findMaster $old]
+            puts $::swap_script [list swap_master [$inst getName] $old]
+            continue
+        }
+        incr count
     }
-    return $worst
+    return $count
 }
 
-set setup_swaps 0
-foreach inst_name $setup_cells {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    set old [[$inst getMaster] getName]
-    set flavor [faster_flavor $old]
-    set before [hold_through $inst_name]
-    if {$flavor eq "" || $before eq "INF" || ![swap_flavor $inst $flavor]} {
-        continue
-    }
-    set after [hold_through $inst_name]
-    if {$after < min(0.0, $before)} {
-        $inst swapMaster [$::db findMaster $old]
-        puts $::swap_script [list swap_master $inst_name $old]
-        continue
-    }
-    incr setup_swaps
-}
+set setup_swaps [swap_along [path_output_pins max] faster]
 utl::info FLW 963 "$setup_swaps cells on setup paths swapped one flavor faster."
+
+# Hold by swaps
+# Rerouting moves each path's delay by a few ps. Each cell on a path that
+# misses hold moves one flavor slower (SL to L, L to R), and the swap is
+# undone when the setup slack at its output falls below zero, or below what
+# it was.
+proc slower_flavor {name} {
+    if {[regexp {_ASAP7_75t_SL$} $name]} {
+        return L
+    }
+    if {[regexp {_ASAP7_75t_L$} $name]} {
+        return R
+    }
+    return ""
+}
+
+set internal_hold_swaps [swap_along [path_output_pins min] slower]
+utl::info FLW 964 "$internal_hold_swaps cells on hold paths swapped one flavor slower."
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,0 +1,115 @@
+# Plan of the cell ECO on the routed tile
+# Two misses need new cells and so new wires: output ports fed straight from
+# input ports (the scan feedthroughs) that miss hold at the fast corner, and
+# registers hung on a trunk net of the clock tree, whose clock pins see the
+# trunk's slew. This session times the routed tile on extracted wires and
+# writes the insertions to a script; eco_route.tcl makes them in a fresh
+# session, since extraction drops the router's patches from the database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TILE_ECO_INPUT) 5_route.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set plan_spef $::env(RESULTS_DIR)/5_route_plan.spef
+write_spef $plan_spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $plan_spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set hold_target $::env(TILE_ECO_PORT_HOLD_TARGET)
+set setup_floor $::env(TILE_ECO_PORT_SETUP_FLOOR)
+set plan [open $::env(RESULTS_DIR)/5_route_eco_cells.tcl w]
+puts $plan "# Cell insertions of the ECO, written by eco_route_plan.tcl"
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# Port hold
+# A delay cell goes in front of the cell that drives the port, so that the
+# port keeps its driver. The candidates run from the shortest delay up; the
+# first that brings hold to the target while setup keeps its floor is kept.
+# The new nets are a cell's width long and have no parasitics in this
+# session.
+set candidates {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set index 0
+foreach port [get_ports -filter "direction == output"] {
+    set port_name [get_property $port name]
+    set hold [get_property $port slack_min]
+    if {$hold eq "INF" || $hold >= $hold_target} {
+        continue
+    }
+    set setup [get_property $port slack_max]
+    set driver [driver_of [[$block findBTerm $port_name] getNet]]
+    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        utl::warn FLW 970 "$port_name: hold [format %.1f $hold] ps, no buffer drives it."
+        continue
+    }
+    set load_pin [$driver getName]/A
+    set buffer port_eco_$index
+    # insert_buffer appends a number to the names it is given.
+    set sta_inst [insert_buffer -buffer_cell [lindex $candidates 0] -load_pins [list $load_pin] \
+        -buffer_name $buffer -net_name ${buffer}_net]
+    set inst [$block findInst [get_full_name $sta_inst]]
+    set chosen ""
+    foreach cell $candidates {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        set new_hold [get_property $port slack_min]
+        set new_setup [get_property $port slack_max]
+        utl::info FLW 971 "$port_name with $cell: hold [format %.1f $hold] -> [format %.1f $new_hold] ps, setup [format %.1f $setup] -> [format %.1f $new_setup] ps."
+        if {$new_setup < $setup_floor} {
+            break
+        }
+        set chosen $cell
+        if {$new_hold >= $hold_target} {
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        utl::warn FLW 972 "$port_name: no delay cell keeps setup at $setup_floor ps, left as it is."
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+    puts $plan [list eco_insert $chosen $load_pin $buffer]
+    incr index
+}
+utl::info FLW 973 "$index delay cells planned at output ports."
+
+# Clock pins over the slew target
+# The tree builder leaves a register now and then on a net that also drives
+# the next level's buffers (receiver.write_pointer[0] in tile-010, 64.7 ps
+# at TT against 60). That net is long and its slew is the trunk's. A buffer
+# of its own, beside the register, gives its clock pin a short net; the
+# register then sees its clock one buffer later.
+set clock_buffer $::env(TILE_ECO_CLOCK_BUFFER)
+set slew_target $::env(TILE_ECO_CLOCK_SLEW)
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_target} {
+        continue
+    }
+    set pin_name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst_name [[$iterm getInst] getName]
+    utl::info FLW 974 "$pin_name: clock slew [format %.1f $slew] ps at the slow corner."
+    puts $plan [list eco_insert $clock_buffer $inst_name/CLK clock_eco_$count]
+    incr count
+}
+utl::info FLW 975 "$count clock pins get a buffer of their own."
+
+close $plan
+file delete $plan_spef
