@@ -37,3 +37,9 @@ top-011,2026-12-20,top,global_route,53e0820,,,,142,,,,trial global route of plac
 top-010,2026-12-20,top,final,0708a9e,-209.2,-33022.9,-57.2,881,267,11703.5,70563,13 detailed routing passes on 8 threads (191 min); every marker over record macro u_rec3_2; flat check: insertion 614.2 ps and skew 158.7 ps at slow, 442.0 ps and 133.9 ps at fast, setup -209.2/+25.8 ps, hold -12.4/-57.2 ps; 17 scan chains shift; sign-off setup -209 ps (840 endpoints) and hold -57 ps (136), 270 slew pins, 33 shorts; drc not reported at the close (36 of 331 windows)
 ci-004,2026-12-20,both,ci,0708a9e,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 31 min on a loaded machine; 6 passed 0 failed; later commits change docs, runs and signoff/pending, whose early sign-off runs of both levels were repeated (PARTIAL, exit 0)
 checks-007,2026-12-20,both,final,03fe237,,,,,,,,make checks-bad on the final databases of tile-010 and top-010: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input
+tile-011,2026-12-20,tile,eco,d12702d,,,,,378,,,"cell ECO on the routed tile-010 (13 port delay cells, one clock buffer; runs/tile-011-eco.diff): detailed route 400 then 378 markers (189 M1 and 189 M2 spacing) in two passes of 22 and 14 min on 8 threads; stopped; not in the flow"
+release-001,2026-12-20,both,signoff,322768f,-209.2,,-57.2,,29,11703.5,70563,"make signoff in a clean clone on the stage outputs of tile-010 and top-010 (1 h 53 min): tile SIGNOFF OPEN (24 passed; slack and clocks open); top SIGNOFF OPEN (22 passed; routing 276 markers, DRC 29 markers in 331 of 1652 windows, LVS 33 shorts, slack, clock slew 239.1 ps at TT on 110 pins, electrical, levels); own checks 6 of 7 (flat clock and timing fail); checks-bad passed"
+ci-005,2026-12-20,both,ci,5c14168,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 25 min (22:34 to 22:59) beside the tile ECO run; 6 passed 0 failed
+tile-012,2026-12-20,tile,final,be4f9f4,-2.4,-20.2,-0.7,,0,6675.2,46236,"ECO stage in the flow: 13 port delay cells and one clock buffer, routed with the tree's non-default rules off (markers 22 then 0, 16 min on 8 threads), then 519 setup swaps; sign-off SIGNOFF PASS (26 passed): setup +0.14 ps at SS, hold +0.2 ps at TT, clock slew 29.9 ps"
+release-002,2026-12-21,both,signoff,eb5d7a9,-209.2,,-57.2,,29,11703.5,70563,"make signoff in a clean clone on the stage outputs of tile-012 and top-010 (1 h 57 min): tile SIGNOFF PASS (26 passed); top SIGNOFF OPEN (23 passed; levels now passes; routing 276 markers, DRC 29 in 331 of 1652 windows, LVS 33 shorts, slack with 845 setup endpoints at SS, clock slew, electrical); own checks 6 of 7 (flat: skew 138.3/129.8 ps, insertion 614.2 ps slow); checks-bad passed"
+ci-006,2026-12-21,both,ci,2af402a,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 22.5 min (01:37 to 01:59); 6 passed 0 failed; the one later commit changes a run record only

@@ -5,15 +5,34 @@ tau_tile,bench_first_fetch_cycles,25
 tau_tile,bench_record_rate_pct,100
 tau_tile,bench_request_rate_pct,100
 tau_tile,bench_reset_request_rate_pct,100
-tau_tile,cell_area_um2,6674.65
+tau_tile,cell_area_um2,6675.64
 tau_tile,core_area_um2,11860
 tau_tile,die_area_um2,12345.2
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,2
-tau_tile,hold_slack_ns,-0.004759
+tau_tile,hold_slack_ns,0.000213
 tau_tile,period_ns,0.943
-tau_tile,power_mw,15.1515
-tau_tile,setup_slack_ns,0.000396
+tau_tile,power_mw,15.142
+tau_tile,setup_slack_ns,0.000138
 tau_tile,synth_cells,47924
 tau_tile,timed_endpoints,27298
-tau_tile,wire_length_um,230007
+tau_tile,wire_length_um,230021
+tau_top,bench_ahb_request_rate_pct,98
+tau_top,bench_collide_request_rate_pct,21
+tau_top,bench_first_fetch_cycles,25
+tau_top,bench_record_rate_pct,100
+tau_top,bench_request_rate_pct,100
+tau_top,bench_reset_request_rate_pct,100
+tau_top,cell_area_um2,11703.5
+tau_top,core_area_um2,157224
+tau_top,die_area_um2,159085
+tau_top,excepted_endpoints,1544
+tau_top,exceptions,16
+tau_top,hold_slack_ns,-0.05717
+tau_top,max_delays_ns,0.943
+tau_top,period_ns,0.943
+tau_top,power_mw,266.301
+tau_top,setup_slack_ns,-0.209244
+tau_top,synth_cells,50735
+tau_top,timed_endpoints,76294
+tau_top,wire_length_um,1.2107e+06

@@ -10,17 +10,19 @@ at the slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-The design is **not signed off**. Both levels are routed to GDS. The tile
-has a full sign-off report (SIGNOFF OPEN). The top's full run had reported
-every check but clocks, drc and levels when the run was stopped, so the top
-still has no DRC count. Every miss is listed in `signoff/pending` with its
-figure. The RTL is frozen at commit `cd3441a` (see the specification's
-introduction). The build folder was empty at the start of runs tile-010 and
-top-010, so both levels were rebuilt from synthesis by the make targets below.
+The design is **not signed off** as a whole. The tile is: `signoff run
+signoff/tau_tile.toml` gives SIGNOFF PASS on the routed tile of run tile-012,
+whose last stage is a scripted cell ECO on the routed database. The top is
+routed to GDS and has a full sign-off report, SIGNOFF OPEN, with every miss
+listed in `signoff/pending` with its figure. `make signoff` ran as one
+command before the tile's ECO (release-001) and after it (release-002). The RTL is
+frozen at commit `cd3441a` (see the specification's introduction). The build
+folder was empty at the start of runs tile-010 and top-010, so both levels
+were rebuilt from synthesis by the make targets below.
 
-![Routed tile: 136 x 91 um, M2 to M6, with the M5 and M6 power straps](runs/tile-010-routed.png)
+![Routed tile: 136 x 91 um, M2 to M6, with the M5 and M6 power straps](runs/tile-012-routed.png)
 
-The picture is the routed tile of run tile-010. The routed block of run
+The picture is the routed tile of run tile-012. The routed block of run
 top-010 is in `runs/top-010-routed.png`.
 
 ## Targets and results
@@ -39,37 +41,39 @@ the fast corner hold.
 | colliding port stream | measured only | 21% | bench-002 |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | bench-002, tile-010 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 28 / 19, top 29 / 18 | bench-002 |
-| tile setup WNS / TNS, slow | 0 | -3.1 / -36.6 ps (flow), +0.4 ps (sign-off) | tile-010 |
-| tile setup WNS, fast | 0 | +174.7 ps | tile-010 |
-| tile hold WNS / TNS, fast | 0 | -4.8 / -17.9 ps (3 scan feedthrough ports) | tile-010 |
-| tile routing markers | 0 | 0 | tile-010 |
-| tile DRC (36 of 140 windows), LVS (metal trace) | clean | 0 markers, pass | tile-010 |
-| tile static IR drop | at most 1.5% | 0.31% fed at its M6 pins | tile-010 |
-| tile power, workload, TT | measured only | 15.15 mW | tile-010 |
-| tile cells | about 24,000 | 34,531 synthesized, 46,222 final | rtl-001, tile-010 |
-| tile utilization | 52% | 51.7% placed, 56.3% final | tile-010 |
-| tile clock skew / insertion, slow | 100 ps / at most 595 ps | 64.0 ps / 252.5 ps | tile-010 |
-| tile clock slew, TT | at most 60 ps | 64.7 ps at one clock pin | tile-010 |
-| tile SLVT share | at most 35% | 19.4% | tile-010 |
-| tile hold buffers, share of cell area | under 8% | 5.90% | tile-010 |
+| tile setup WNS / TNS, slow | 0 | -2.4 / -20.2 ps (flow's final report), +0.14 ps (sign-off, SS) | tile-012 |
+| tile setup WNS, fast | 0 | +164.9 ps | tile-012 |
+| tile hold WNS / TNS, fast | 0 | -0.7 / -1.7 ps (flow's final report); +0.3 ps at FF, +0.2 ps at TT (sign-off) | tile-012 |
+| tile routing markers | 0 | 0 | tile-012 |
+| tile DRC (36 of 140 windows), LVS (metal trace) | clean | 0 markers, pass | tile-012 |
+| tile static IR drop | at most 1.5% | 0.31% fed at its M6 pins | tile-012 |
+| tile power, workload, TT | measured only | 15.14 mW | tile-012 |
+| tile cells | about 24,000 | 34,531 synthesized, 46,236 final | rtl-001, tile-012 |
+| tile utilization | 52% | 51.7% placed, 56.7% final (sign-off) | tile-010, tile-012 |
+| tile clock skew / insertion, slow | 100 ps / at most 595 ps | 39.1 ps (sign-off, SS) / 245.0 ps (flow) | tile-012 |
+| tile clock slew, TT | at most 60 ps | 29.9 ps | tile-012 |
+| tile SLVT share | at most 35% | 19.6% | tile-012 |
+| tile hold buffers, share of cell area | under 8% | 5.90% | tile-012 |
 | top's own cells | about 16,000 | 40,636 synthesized, 70,563 final | rtl-001, top-010 |
-| top setup WNS / TNS, slow | 0 | -209.2 / -33,023 ps (flow); -209 ps, 840 endpoints (sign-off) | top-010 |
-| top setup WNS, fast | 0 | met (sign-off, FF) | top-010 |
-| top hold WNS, fast | 0 | -57.2 ps (flow); -57 ps, 136 endpoints (sign-off) | top-010 |
-| top routing markers | 0 | 267, all over one record macro | top-010 |
+| top setup WNS / TNS, slow | 0 | -209.2 / -33,023 ps (flow); -209 ps, 845 endpoints at SS, -45 ps, 5 endpoints at TT (sign-off) | top-010, release-002 |
+| top setup WNS, fast | 0 | +20.5 ps (sign-off, FF) | release-002 |
+| top hold WNS, fast | 0 | -57.2 ps (flow); -57 ps, 136 endpoints at FF, -12 ps, 4 endpoints at SS (sign-off) | top-010, release-002 |
+| top routing markers | 0 | 267 (flow), 276 (sign-off), all over one record macro | top-010, release-002 |
 | top global route overflow | 0 | 881 | top-010 |
-| top DRC | clean | not counted: the deck had checked 36 of its 331 windows when the run was stopped | top-010 |
+| top DRC (331 of 1,652 windows), LVS (metal trace) | clean | 29 markers, all over one record macro; 33 shorts | release-001, release-002 |
 | top hold buffers, share of cell area | under 10% | 8.75% (10,037 cells) | top-010 |
 | top SLVT share | at most 35% | 11.0% | top-010 |
-| top slew, SS | at most 320 ps | 270 pins over, worst 872 ps | top-010 |
-| flat clock, all registers, slow | skew 100 ps, insertion at most 595 ps | skew 158.7 ps, insertion 614.2 ps | top-010 |
-| flat clock, all registers, fast | skew 100 ps, insertion at most 595 ps | skew 133.9 ps, insertion 442.0 ps | top-010 |
-| flat timing, both levels | 0 | setup -209.2 ps, hold -12.4 ps (slow); setup +25.8 ps, hold -57.2 ps (fast) | top-010 |
-| scan chains, shift through the final netlists | all | tile 4 of 4, top 17 of 17 (68,811 flops) | tile-010, top-010 |
+| top slew, SS | at most 320 ps | 270 pins over, worst 872 ps | release-002 |
+| top clock slew, TT / port skew, SS | at most 60 ps / 47.2 ps | 239.1 ps, 110 of 16,355 clock pins over / 37.0 ps | release-002 |
+| top static IR drop / power, workload, TT | at most 1.5% / measured only | 1.32% / 266.3 mW, 231.0 mW of it in the macros (each tile at its own 15.14 mW, the SRAMs by estimate) | release-002 |
+| flat clock, all registers, slow | skew 100 ps, insertion at most 595 ps | skew 138.3 ps, insertion 614.2 ps | release-002 |
+| flat clock, all registers, fast | skew 100 ps, insertion at most 595 ps | skew 129.8 ps, insertion 442.0 ps | release-002 |
+| flat timing, both levels | 0 | setup -209.2 ps, hold -12.4 ps (slow); setup +26.4 ps, hold -57.2 ps (fast) | release-002 |
+| scan chains, shift through the final netlists | all | tile 4 of 4, top 17 of 17 (68,811 flops) | release-002 |
 | channels between tiles | at most 10 um | 9.99 and 9.98 um | top-010 |
 | reserved M7 tracks used | 0 | 0 of 13,575 M7 shapes, routed | top-010 |
 | block outline | about 450 x 226 um | 586.27 x 271.35 um | top-005 |
-| full sign-off | SIGNOFF PASS | tile OPEN (slack, clocks); top reported all but clocks, drc and levels, open on slack, electrical, lvs (33 shorts) and routing | tile-010, top-010 |
+| full sign-off | SIGNOFF PASS | tile PASS; top OPEN (routing, drc, lvs, slack, clocks, electrical) | release-002 |
 
 ## Documents
 
@@ -108,38 +112,40 @@ CI runs `.ci/run`, which installs make, rsync, gzip and pytest and then calls
 ## Own checks
 
 These stand beside `signoff` and check what it leaves to the project. Each
-has been seen to fail on a broken copy of its input (`make checks-bad`, run
-checks-007 on the outputs of tile-010 and top-010).
+has been seen to fail on a broken copy of its input (`make checks-bad`, runs
+checks-007 and release-001 on the outputs of tile-010 and top-010, and
+release-002 on those of tile-012 and top-010). The results below are those of
+`make checks` within release-002.
 
 | check | what it reads | result |
 |---|---|---|
 | floorplan, pins, layers, utilization of the tile | placed tile | pass, 51.7% (tile-010) |
-| scan shift through every chain | final netlists | pass, tile 4 chains, top 17 chains of 68,811 flops (tile-010, top-010) |
-| SLVT share and hold-buffer area | final databases | pass, tile 19.4% and 5.90%, top 11.0% and 8.75% (tile-010, top-010) |
-| four-state simulation after reset | RTL in Icarus | pass, tile and top (top-010) |
-| channels, crossings, tied inputs, reserved M7 tracks, macros | final top database | pass (top-010) |
-| flat clock and timing over tiles and top, both corners | final netlists and SPEF | fail, see Open items (top-010) |
+| scan shift through every chain | final netlists | pass, tile 4 chains, top 17 chains of 68,811 flops (release-002) |
+| SLVT share and hold-buffer area | final databases | pass, tile 19.6% and 5.90%, top 11.0% and 8.75% (release-002) |
+| four-state simulation after reset | RTL in Icarus | pass, tile and top (release-002) |
+| channels, crossings, tied inputs, reserved M7 tracks, macros | final top database | pass (release-002) |
+| flat clock and timing over tiles and top, both corners | final netlists and SPEF | fail, see Open items (release-002) |
 
 ## Open items
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The tile misses hold by 4.8 ps at the fast corner on three scan wires that
-  pass straight through it (tile-010). The delay cells placed after the tree
-  were resized for setup at global route, and the `up_scan_in` ports were not
-  in their list. A cell added on the routed tile needs new wires, and an
-  incremental route of two such cells had not finished after 29 minutes, so
-  the fix goes in ahead of the next route. One clock pin of the tile is at
-  64.7 ps of slew against 60 ps at TT.
+- The tile is signed off with margins of a fraction of a ps (setup +0.14 ps
+  at SS, hold +0.2 ps at TT; tile-012). Flat timing at the top reads hold
+  inside a block a few ps worse than the block alone.
 - The top's new clock tree (taps of their own for clock gates and SRAMs)
   brought the latest register to 614.2 ps and the flat skew to 158.7 ps at
-  the slow corner, from 812.2 ps and 335.4 ps in top-009, but both are still
-  over their limits. Two lane-queue gate groups of the crossbar are spread
+  the slow corner (top-010), from 812.2 ps and 335.4 ps in top-009, and to
+  138.3 ps with the tile of tile-012 (release-002), but both are still over
+  their limits. Two lane-queue gate groups of the crossbar are spread
   over 200 um and set both ends. Setup misses by up to 209 ps at clock-gate
   enables, and hold by up to 57 ps on scan inputs of the latest group
   (top-010). Hold buffers take 8.75% of the cell area, under the 10% limit.
 - The top's detailed route left 267 markers, all over one record macro of
-  column 3, and 270 pins over the slew limit (top-010).
+  column 3. The full sign-off runs (release-001, release-002) found there 29 DRC markers in
+  the deck's sample of windows and 33 shorts in the metal trace. The top also
+  has 270 pins over the slew limit, and 110 clock pins over 60 ps of clock
+  slew at TT, the worst in the lane queue of `crossbar.queue[6]` (release-002).
 - The top's global route keeps its overflow over column 3's record macros.
   The cause and a pin order with a placement blockage that cut the horizontal
   overflow from 366 to 142 in a trial are in run top-011; the change restarts
@@ -147,6 +153,13 @@ The full list, with figures, is `signoff/pending`. In short:
 - Both levels are well above the specification's cell estimates (rtl-001), so
   the tile and block outlines are larger than planned. The locked planned sizes
   are twice the estimates, and `signoff/pending` lists that too.
-- `make signoff` has not been run end to end as one command. Every stage it
-  calls was run in turn by its own make target from an empty build folder, and
-  each sign-off as `signoff run ... --record` (tile-010, top-010).
+- `make signoff` ran as one command twice (release-001 on tile-010, release-002
+  on tile-012), each in a clean clone whose build folder held the stage
+  outputs with the same input hashes. It therefore redid only the sign-off
+  runs, the top's GDS merge, the pictures and the own checks. A rebuild from
+  an empty folder by the same command was not run: by the stage times of
+  tile-010 and top-010 it takes about nine to ten hours on this machine.
+  Every stage it calls was run from an empty build folder by its own make
+  target in tile-010 and top-010, and the tile's ECO stage in tile-012.
+- The top's routed database (top-010) was built and balanced on the tile's
+  views of tile-010; its sign-off in release-002 reads those of tile-012.
