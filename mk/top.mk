@@ -16,8 +16,9 @@ TOP_PNR_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=5 DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)' \
 	$(TOP_PNR_ORFS_ARGS)
 
-# Routing and the final steps take eight threads, also fixed for every run
-TOP_PNR_ORFS_LATE = $(subst NUM_CORES=5,NUM_CORES=8,$(TOP_PNR_ORFS))
+# Routing and the final steps take twelve threads, also fixed for every run. Detailed routing
+# took 191 minutes on eight in top-010, and nothing else runs beside it in make signoff.
+TOP_PNR_ORFS_LATE = $(subst NUM_CORES=5,NUM_CORES=12,$(TOP_PNR_ORFS))
 
 # Stage inputs
 # A stage is redone when its inputs, or an earlier stage's, change in content. The tile's
