@@ -64,6 +64,14 @@ macro row a corridor of at least 25 um is kept free of macros for the eastbound
 fetch and record lanes. About 1,000 wires pass column 3, and 25 um give about
 520 M4 and 390 M6 tracks plus what M2 has left.
 
+Over the macro row M6 is the only horizontal layer, so through wires must not
+cross column 3's macros there. Column 3's record pins come first above the
+fetch pins, since its output buffer sits east of its own macros, and the
+record data of columns 0 to 2 reach the edge above the macro row. A soft
+placement blockage covers the band above column 3's macros, from the macro
+halo to the lower tiles, so that the crossbar's lane queues are placed
+elsewhere and leave that cut to the through wires.
+
 Over a tile the top has only M7, which is vertical, so nothing can turn east
 above the tiles. Every east pin sits on the band's own edge for that reason.
 

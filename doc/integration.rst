@@ -68,8 +68,10 @@ Physical
 --------
 
 Requests and scan enter on the south edge, the fetch and record ports leave on
-the east edge (fetch ports at the bottom, record columns above the SRAM row),
-and the AHB-Lite slave is on the west edge. The block routes on M1 to M7.
+the east edge, and the AHB-Lite slave is on the west edge. From the south the
+east edge holds the fetch ports 0 to 7, record column 3 and then record
+columns 0 to 2, each port as valid, ready and data. Column 3's record port
+starts beside the SRAM row, and columns 0 to 2 lie above it. The block routes on M1 to M7.
 Every third M7 track (track *k* at x = 0.016 + 0.064k um, *k* a multiple of 3)
 is free over the whole outline for the texture cache's return bus. The
 supplies are the M7 straps, which sit on free tracks only.
