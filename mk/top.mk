@@ -37,6 +37,7 @@ TOP_PNR_CTS_INPUTS   := flow/top/backend.mk flow/top/clock_prepare.tcl flow/top/
 	constraints/tau_top_func.sdc
 TOP_PNR_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_prepare.tcl flow/top/route_reserve.tcl flow/top/route_release.tcl \
 	flow/top/final_report.tcl
+TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl
 
 top_pnr_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 TOP_PNR_SYNTH_HASH     := $(call top_pnr_hash,synth,$(TOP_PNR_SYNTH_INPUTS))
@@ -44,21 +45,24 @@ TOP_PNR_FLOORPLAN_HASH := $(call top_pnr_hash,$(TOP_PNR_SYNTH_HASH),$(TOP_PNR_FL
 TOP_PNR_PLACE_HASH     := $(call top_pnr_hash,$(TOP_PNR_FLOORPLAN_HASH),$(TOP_PNR_PLACE_INPUTS))
 TOP_PNR_CTS_HASH       := $(call top_pnr_hash,$(TOP_PNR_PLACE_HASH),$(TOP_PNR_CTS_INPUTS))
 TOP_PNR_ROUTE_HASH     := $(call top_pnr_hash,$(TOP_PNR_CTS_HASH),$(TOP_PNR_ROUTE_INPUTS))
+TOP_PNR_ECO_HASH       := $(call top_pnr_hash,$(TOP_PNR_ROUTE_HASH),$(TOP_PNR_ECO_INPUTS))
 
 TOP_PNR_SYNTH_STAMP     := $(TOP_PNR_STAMPS)/synth-$(TOP_PNR_SYNTH_HASH)
 TOP_PNR_FLOORPLAN_STAMP := $(TOP_PNR_STAMPS)/floorplan-$(TOP_PNR_FLOORPLAN_HASH)
 TOP_PNR_PLACE_STAMP     := $(TOP_PNR_STAMPS)/place-$(TOP_PNR_PLACE_HASH)
 TOP_PNR_CTS_STAMP       := $(TOP_PNR_STAMPS)/cts-$(TOP_PNR_CTS_HASH)
 TOP_PNR_ROUTE_STAMP     := $(TOP_PNR_STAMPS)/route-$(TOP_PNR_ROUTE_HASH)
-TOP_PNR_FINAL_STAMP     := $(TOP_PNR_STAMPS)/final-$(TOP_PNR_ROUTE_HASH)
+TOP_PNR_ECO_STAMP       := $(TOP_PNR_STAMPS)/eco-$(TOP_PNR_ECO_HASH)
+TOP_PNR_FINAL_STAMP     := $(TOP_PNR_STAMPS)/final-$(TOP_PNR_ECO_HASH)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-signoff top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-signoff top-early
 
 top-synth: $(TOP_PNR_SYNTH_STAMP) ## synthesize the top's own logic, tiles and SRAMs as macros
 top-floorplan: $(TOP_PNR_FLOORPLAN_STAMP) ## outline, pins, macros, tie cells and power grid of the top
 top-place: $(TOP_PNR_PLACE_STAMP) ## global and detailed placement of the band, with the timing report
 top-cts: $(TOP_PNR_CTS_STAMP) ## clock tree, SRAM clocks on the register tree, setup and hold repair
 top-route: $(TOP_PNR_ROUTE_STAMP) ## global and detailed routing on M2 to M7 with the reserved M7 tracks kept free
+top-eco: $(TOP_PNR_ECO_STAMP) ## threshold swaps on the routed top
 top-final: $(TOP_PNR_FINAL_STAMP) ## final database, netlist and report
 top-gds: top-final ## GDS of the top with the tile's GDS where it exists
 	$(TOP_PNR_ORFS_LATE) do-gds
@@ -118,17 +122,32 @@ $(TOP_PNR_PLACE_STAMP): $(TOP_PNR_FLOORPLAN_STAMP)
 
 # Each later stage starts from the database that the one before saved.
 $(TOP_PNR_CTS_STAMP): $(TOP_PNR_PLACE_STAMP)
-	rm -f $(TOP_PNR_STAMPS)/cts-* $(TOP_PNR_STAMPS)/route-* $(TOP_PNR_STAMPS)/final-*
+	rm -f $(TOP_PNR_STAMPS)/cts-* $(TOP_PNR_STAMPS)/route-* $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
 	$(TOP_PNR_ORFS) do-4_1_cts do-4_cts
 	touch $@
 
 $(TOP_PNR_ROUTE_STAMP): $(TOP_PNR_CTS_STAMP)
-	rm -f $(TOP_PNR_STAMPS)/route-* $(TOP_PNR_STAMPS)/final-*
+	rm -f $(TOP_PNR_STAMPS)/route-* $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
 	$(TOP_PNR_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/top/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt
 	$(TOP_PNR_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_PNR_RESULTS)/5_route.odb $(TOP_PNR_RESULTS)/5_route_routed.odb
 	touch $@
 
-$(TOP_PNR_FINAL_STAMP): $(TOP_PNR_ROUTE_STAMP)
+# Threshold swaps on the routed top
+# The tile's swap scripts serve the top as they are: they time the routed database on
+# extracted wires with the mode SDC, swap flavors on failing setup and hold paths and at
+# slew violators, and write 5_route.odb in a fresh session. No cell moves, so the wires stay.
+$(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
+	rm -f $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
+	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_SDC=$(abspath constraints/tau_top_func.sdc) \
+		$(TOP_PNR_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		> $(TOP_PNR_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_PNR_BUILD)/eco.log; exit 1; }
+	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route.odb \
+		$(TOP_PNR_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
+		> $(TOP_PNR_BUILD)/eco_apply.log 2>&1 || { tail -30 $(TOP_PNR_BUILD)/eco_apply.log; exit 1; }
+	touch $@
+
+$(TOP_PNR_FINAL_STAMP): $(TOP_PNR_ECO_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/final-*
 	$(TOP_PNR_ORFS_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
