@@ -149,6 +149,110 @@ foreach iterm [$clock_net getITerms] {
 }
 utl::info FLW 936 "$moved clk sinks moved to the four column branches."
 
+# Clock gates split by location
+# A gate whose registers are spread wide gets a gated tree as wide, whose far registers come
+# late, and its tap then pulls the gate's own clock early against its enable. In top-010 the
+# lane queues' offer gates served 79 registers over 200 um each, and their enables missed
+# setup by up to 209 ps. Such a gate gets a copy for each cluster of its registers, placed at
+# the cluster's centre on the same enable, test enable and clock branch.
+set split_span [expr {50 * $dbu}]
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sink_clusters {sinks span} {
+  set xs [lmap iterm $sinks {lindex [inst_center [$iterm getInst]] 0}]
+  set ys [lmap iterm $sinks {lindex [inst_center [$iterm getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 4 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [inst_center [$iterm getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [sink_clusters $low $span] [sink_clusters $high $span]]
+}
+
+proc cluster_center {cluster} {
+  set xs [lmap iterm $cluster {lindex [inst_center [$iterm getInst]] 0}]
+  set ys [lmap iterm $cluster {lindex [inst_center [$iterm getInst]] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set split_gates 0
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "BLOCK" || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set registers_only 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {!$registers_only || [llength $sinks] < 2} {
+    continue
+  }
+  set clusters [sink_clusters $sinks $split_span]
+  if {[llength $clusters] < 2} {
+    continue
+  }
+  incr split_gates
+  set clock_input [[$gate findITerm CLK] getNet]
+  set on_column [expr {[lsearch -exact $::top_column_nets $clock_input] >= 0}]
+  lassign [cluster_center [lindex $clusters 0]] x y
+  $gate setLocation $x $y
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    lassign [cluster_center $cluster] x y
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin_name {ENA SE} {
+      set net [[$gate findITerm $pin_name] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin_name] connect $net
+      }
+    }
+    if {$on_column} {
+      [$copy findITerm CLK] connect [lindex $::top_column_nets [column_of $x]]
+    } else {
+      [$copy findITerm CLK] connect $clock_input
+    }
+    set copy_net [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9_]+} "[$copy getName]_split" _]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+  }
+}
+utl::info FLW 950 "$split_gates clock gates with registers over more than 50 um split into $copies more copies."
+
 # Gated nets
 # With a list of nets, the tree builder builds a tree only below the nets named. Each gate's
 # output gets a plain name here, because the builder reads the list by name.
