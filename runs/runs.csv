@@ -43,3 +43,6 @@ ci-005,2026-12-20,both,ci,5c14168,,,,,,,,bash .ci/run on a clean clone with an e
 tile-012,2026-12-20,tile,final,be4f9f4,-2.4,-20.2,-0.7,,0,6675.2,46236,"ECO stage in the flow: 13 port delay cells and one clock buffer, routed with the tree's non-default rules off (markers 22 then 0, 16 min on 8 threads), then 519 setup swaps; sign-off SIGNOFF PASS (26 passed): setup +0.14 ps at SS, hold +0.2 ps at TT, clock slew 29.9 ps"
 release-002,2026-12-21,both,signoff,eb5d7a9,-209.2,,-57.2,,29,11703.5,70563,"make signoff in a clean clone on the stage outputs of tile-012 and top-010 (1 h 57 min): tile SIGNOFF PASS (26 passed); top SIGNOFF OPEN (23 passed; levels now passes; routing 276 markers, DRC 29 in 331 of 1652 windows, LVS 33 shorts, slack with 845 setup endpoints at SS, clock slew, electrical); own checks 6 of 7 (flat: skew 138.3/129.8 ps, insertion 614.2 ps slow); checks-bad passed"
 ci-006,2026-12-21,both,ci,2af402a,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 22.5 min (01:37 to 01:59); 6 passed 0 failed; the one later commit changes a run record only
+ci-007,2026-12-21,both,ci,fcf61dc,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.5 min (02:32 to 02:59) beside the tile and top flows; 6 passed 0 failed
+tile-013,2026-12-21,tile,final,fcf61dc,9.7,0.0,1.4,,0,6706.3,46574,"rebuilt from an empty build folder on a new machine with the stage inputs of tile-012, not identical to it: ECO with 6 port delay cells, no clock buffer and 10 setup swaps; sign-off SIGNOFF PASS (26 passed): setup +11.5 ps at SS, hold +1.4 ps at FF, clock slew 36.3 ps at TT"
+ci-008,2026-12-21,both,ci,a7c0030,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.5 min (05:31 to 05:58) beside the top's detailed routing; 6 passed 0 failed
