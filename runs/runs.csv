@@ -46,3 +46,5 @@ ci-006,2026-12-21,both,ci,2af402a,,,,,,,,bash .ci/run on a clean clone with an e
 ci-007,2026-12-21,both,ci,fcf61dc,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.5 min (02:32 to 02:59) beside the tile and top flows; 6 passed 0 failed
 tile-013,2026-12-21,tile,final,fcf61dc,9.7,0.0,1.4,,0,6706.3,46574,"rebuilt from an empty build folder on a new machine with the stage inputs of tile-012, not identical to it: ECO with 6 port delay cells, no clock buffer and 10 setup swaps; sign-off SIGNOFF PASS (26 passed): setup +11.5 ps at SS, hold +1.4 ps at FF, clock slew 36.3 ps at TT"
 ci-008,2026-12-21,both,ci,a7c0030,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.5 min (05:31 to 05:58) beside the top's detailed routing; 6 passed 0 failed
+top-012,2026-12-21,top,final,a7c0030,-316.4,-29206.3,-49.0,616,66,11840.0,71410,"rebuilt from an empty build folder with column 3's record pins low on the east edge and a soft blockage over its macros, and the new threshold-swap ECO stage (1118 setup, 528 hold, 132 slew swaps); detailed route 129 min on 12 threads, 66 markers over column 3's macros; signoff --only slack,electrical,routing: setup -309 ps at SS (599 endpoints), hold -49 ps at FF (386), 324 slew pins; a split of clock gates by location was tried at the tree and not kept"
+checks-008,2026-12-21,both,final,a7c0030,,,,,,,,"make checks on the outputs of tile-013 and top-012: 6 of 7 steps passed; flat clock and timing failed (slow: latest 652.9 ps, skew 179.4 ps, setup -279.0 ps, hold -35.0 ps; fast: skew 157.3 ps, setup -81.2 ps, hold -49.0 ps); checks-bad not run"

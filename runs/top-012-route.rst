@@ -178,3 +178,50 @@ The worst setup path is now ``rec_ready[0]`` to the head gate of record
 column 0 (-316.4 ps), the class found after the tree. In top-010 the
 worst was a lane queue's offer gate (-209.2 ps), and ``rec_ready[0]`` into
 column 0's spare gate missed by 45 ps at TT in its sign-off.
+
+Sign-off checks and own checks
+------------------------------
+
+The full sign-off of the top was not run. ``signoff run
+signoff/tau_top.toml --only slack,clocks,electrical,routing -j 10`` ran on
+the routed top, beside ``make checks``. Its slack, electrical and routing
+checks took 7, 7 and 24 minutes::
+
+   OPEN  electrical   1 of 13 items passed, 425 s
+   OPEN  slack        26 of 36 items passed, 428 s
+   OPEN  routing      4 of 20 items passed, 1427 s
+      fail setup/func/SS: -0.3091 ns (at least 0), rec_ready[0] to record_column[0].fifo.buffer.head_gate.icg/ENA; 599 of 36804 endpoints miss
+      fail hold/func/FF: -0.048984 ns (at least 0), crossbar.queue[5].lane_queue.entry[0].stored_port[0]$_DFF_P_/QN to
+           crossbar.queue[5].lane_queue.offer_slot[5]$_DFF_P_/SI; 386 of 36661 endpoints miss
+
+CLOCKS_RESULT
+
+``make checks`` on the outputs of tile-013 and top-012 (run checks-008)
+passed six of its seven steps. The flat clock and timing step failed::
+
+   FAIL insertion delay slow: latest 652.9 ps over 68491 registers, limit 595 ps
+   FAIL clock skew slow: 179.4 ps from 473.5 to 652.9 ps, limit 100 ps
+   FAIL setup slow: WNS -279.0 ps, TNS -25826.4 ps
+   FAIL hold slow: WNS -35.0 ps, TNS -1624.6 ps
+   PASS insertion delay fast: latest 472.9 ps over 68491 registers, limit 595 ps
+   FAIL clock skew fast: 157.3 ps from 315.6 to 472.9 ps, limit 100 ps
+   FAIL setup fast: WNS -81.2 ps, TNS -138.9 ps
+   FAIL hold fast: WNS -49.0 ps, TNS -6732.7 ps
+
+The two insertion lines above leave out the step's count of registers "in
+block instances". That count is wrong, since its test looks for a slash in
+the clock pin's full name, which every pin name has. The limits are judged
+over all registers and are not affected.
+SLVT cells are 12.4% of the top's 71,410 cells and hold buffers 8.91% of its
+cell area. ``make checks-bad`` was not run on these outputs.
+
+Not done
+--------
+
+* The DRC deck, the metal-trace LVS and every other sign-off check of the
+  top were not run on top-012. ``make signoff`` was not run.
+* The remaining overflow and markers over column 3's record macros need a
+  floorplan change there, such as room between the macros for their logic.
+* The worst setup classes need the record output buffers and the lane queues'
+  offer registers placed near the east edge, or fewer registers per gate;
+  neither was tried in this run.

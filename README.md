@@ -11,19 +11,22 @@ at the slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 128x64 SRAM macros.
 
 The design is **not signed off** as a whole. The tile is: `signoff run
-signoff/tau_tile.toml` gives SIGNOFF PASS on the routed tile of run tile-012,
-whose last stage is a scripted cell ECO on the routed database. The top is
-routed to GDS and has a full sign-off report, SIGNOFF OPEN, with every miss
-listed in `signoff/pending` with its figure. `make signoff` ran as one
-command before the tile's ECO (release-001) and after it (release-002). The RTL is
-frozen at commit `cd3441a` (see the specification's introduction). The build
-folder was empty at the start of runs tile-010 and top-010, so both levels
-were rebuilt from synthesis by the make targets below.
+signoff/tau_tile.toml` gives SIGNOFF PASS on the routed tile of run tile-013,
+rebuilt from an empty build folder, whose last stage is a scripted cell ECO
+on the routed database. The top is routed to GDS and is not signed off. Its
+last full sign-off report (release-002, SIGNOFF OPEN) is that of the layout
+of top-010, and every miss there stands in `signoff/pending` with its
+figure. The current flow, with a new east-edge pin order, a placement
+blockage over column 3's record macros and a threshold-swap ECO stage, built
+the top of run top-012 from an empty build folder on the tile of tile-013.
+Its detailed route left 66 markers (267 in top-010), and its setup misses
+by 316 ps at the slow corner. The RTL is frozen at commit `cd3441a` (see the
+specification's introduction).
 
-![Routed tile: 136 x 91 um, M2 to M6, with the M5 and M6 power straps](runs/tile-012-routed.png)
+![Routed tile: 136 x 91 um, M2 to M6, with the M5 and M6 power straps](runs/tile-013-routed.png)
 
-The picture is the routed tile of run tile-012. The routed block of run
-top-010 is in `runs/top-010-routed.png`.
+The picture is the routed tile of run tile-013. The routed block of run
+top-012 is in `runs/top-012-routed.png`.
 
 ## Targets and results
 
@@ -41,39 +44,39 @@ the fast corner hold.
 | colliding port stream | measured only | 21% | bench-002 |
 | coverage, lines and branches | 90% | 100% and 100%, both levels | bench-002, tile-010 |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | tile 28 / 19, top 29 / 18 | bench-002 |
-| tile setup WNS / TNS, slow | 0 | -2.4 / -20.2 ps (flow's final report), +0.14 ps (sign-off, SS) | tile-012 |
-| tile setup WNS, fast | 0 | +164.9 ps | tile-012 |
-| tile hold WNS / TNS, fast | 0 | -0.7 / -1.7 ps (flow's final report); +0.3 ps at FF, +0.2 ps at TT (sign-off) | tile-012 |
-| tile routing markers | 0 | 0 | tile-012 |
-| tile DRC (36 of 140 windows), LVS (metal trace) | clean | 0 markers, pass | tile-012 |
-| tile static IR drop | at most 1.5% | 0.31% fed at its M6 pins | tile-012 |
-| tile power, workload, TT | measured only | 15.14 mW | tile-012 |
-| tile cells | about 24,000 | 34,531 synthesized, 46,236 final | rtl-001, tile-012 |
-| tile utilization | 52% | 51.7% placed, 56.7% final (sign-off) | tile-010, tile-012 |
-| tile clock skew / insertion, slow | 100 ps / at most 595 ps | 39.1 ps (sign-off, SS) / 245.0 ps (flow) | tile-012 |
-| tile clock slew, TT | at most 60 ps | 29.9 ps | tile-012 |
-| tile SLVT share | at most 35% | 19.6% | tile-012 |
-| tile hold buffers, share of cell area | under 8% | 5.90% | tile-012 |
-| top's own cells | about 16,000 | 40,636 synthesized, 70,563 final | rtl-001, top-010 |
-| top setup WNS / TNS, slow | 0 | -209.2 / -33,023 ps (flow); -209 ps, 845 endpoints at SS, -45 ps, 5 endpoints at TT (sign-off) | top-010, release-002 |
-| top setup WNS, fast | 0 | +20.5 ps (sign-off, FF) | release-002 |
-| top hold WNS, fast | 0 | -57.2 ps (flow); -57 ps, 136 endpoints at FF, -12 ps, 4 endpoints at SS (sign-off) | top-010, release-002 |
-| top routing markers | 0 | 267 (flow), 276 (sign-off), all over one record macro | top-010, release-002 |
-| top global route overflow | 0 | 881 | top-010 |
-| top DRC (331 of 1,652 windows), LVS (metal trace) | clean | 29 markers, all over one record macro; 33 shorts | release-001, release-002 |
-| top hold buffers, share of cell area | under 10% | 8.75% (10,037 cells) | top-010 |
-| top SLVT share | at most 35% | 11.0% | top-010 |
-| top slew, SS | at most 320 ps | 270 pins over, worst 872 ps | release-002 |
+| tile setup WNS / TNS, slow | 0 | +9.7 / 0.0 ps (flow's final report), +11.5 ps (sign-off, SS) | tile-013 |
+| tile setup WNS, fast | 0 | +165.4 ps (flow), +211.2 ps (sign-off, FF) | tile-013 |
+| tile hold WNS / TNS, fast | 0 | +1.4 / 0.0 ps (flow's final report); +1.4 ps at FF, +2.1 ps at TT, +2.6 ps at SS (sign-off) | tile-013 |
+| tile routing markers | 0 | 0 | tile-013 |
+| tile DRC, LVS (metal trace) | clean | 0 markers, pass | tile-013 |
+| tile static IR drop | at most 1.5% | 0.34% (VDD), 0.37% (VSS) fed at its M6 pins | tile-013 |
+| tile power, workload, TT | measured only | 15.14 mW | tile-013 |
+| tile cells | about 24,000 | 34,531 synthesized, 46,574 final | rtl-001, tile-013 |
+| tile utilization | 52% | 51.7% placed (tile-010), 56.5% final (cell area 6,706.8 of 11,860 um2, sign-off) | tile-010, tile-013 |
+| tile clock spread / insertion, slow | 100 ps / at most 595 ps | 52.5 ps (flow) / 257.7 ps (flow) | tile-013 |
+| tile clock slew, TT / port skew, SS | at most 60 ps / 47.2 ps | 36.3 ps / 24.5 ps | tile-013 |
+| tile SLVT share | at most 35% | 19.2% (flow) | tile-013 |
+| tile hold buffers, share of cell area | under 8% | 5.93% (flow) | tile-013 |
+| top's own cells | about 16,000 | 40,636 synthesized, 71,410 final | rtl-001, top-012 |
+| top setup WNS / TNS, slow | 0 | -316.4 / -29,206 ps (flow); -309 ps, 599 endpoints at SS, -173 ps, 17 endpoints at TT (sign-off, slack only) | top-012 |
+| top setup WNS, fast | 0 | -94 ps, 2 endpoints (sign-off, FF, slack only) | top-012 |
+| top hold WNS, fast | 0 | -49.0 ps (flow); -49 ps, 386 endpoints at FF, -22 ps, 46 endpoints at TT, -5 ps, 1 endpoint at SS (sign-off, slack only) | top-012 |
+| top routing markers | 0 | 66 (flow and sign-off), all over column 3's record macros | top-012 |
+| top global route overflow | 0 | 616, 540 of them over column 3's record macros | top-012 |
+| top DRC (331 of 1,652 windows), LVS (metal trace) | clean | 29 markers, all over one record macro; 33 shorts (top-010 layout; not run on top-012) | release-002 |
+| top hold buffers, share of cell area | under 10% | 8.91% (10,333 cells) | top-012 |
+| top SLVT share | at most 35% | 12.4% | top-012 |
+| top slew, SS | at most 320 ps | 324 pins over, worst 764 ps; two outputs at up to 26.9 fF against 23.0 fF | top-012 |
 | top clock slew, TT / port skew, SS | at most 60 ps / 47.2 ps | 239.1 ps, 110 of 16,355 clock pins over / 37.0 ps | release-002 |
 | top static IR drop / power, workload, TT | at most 1.5% / measured only | 1.32% / 266.3 mW, 231.0 mW of it in the macros (each tile at its own 15.14 mW, the SRAMs by estimate) | release-002 |
-| flat clock, all registers, slow | skew 100 ps, insertion at most 595 ps | skew 138.3 ps, insertion 614.2 ps | release-002 |
-| flat clock, all registers, fast | skew 100 ps, insertion at most 595 ps | skew 129.8 ps, insertion 442.0 ps | release-002 |
-| flat timing, both levels | 0 | setup -209.2 ps, hold -12.4 ps (slow); setup +26.4 ps, hold -57.2 ps (fast) | release-002 |
-| scan chains, shift through the final netlists | all | tile 4 of 4, top 17 of 17 (68,811 flops) | release-002 |
-| channels between tiles | at most 10 um | 9.99 and 9.98 um | top-010 |
-| reserved M7 tracks used | 0 | 0 of 13,575 M7 shapes, routed | top-010 |
+| flat clock, all registers, slow | skew 100 ps, insertion at most 595 ps | skew 179.4 ps, insertion 652.9 ps | checks-008 on top-012 |
+| flat clock, all registers, fast | skew 100 ps, insertion at most 595 ps | skew 157.3 ps, insertion 472.9 ps | checks-008 on top-012 |
+| flat timing, both levels | 0 | setup -279.0 ps, hold -35.0 ps (slow); setup -81.2 ps, hold -49.0 ps (fast) | checks-008 on top-012 |
+| scan chains, shift through the final netlists | all | tile 4 of 4, top 17 of 17 (68,811 flops) | checks-008 |
+| channels between tiles | at most 10 um | 9.99 and 9.98 um | checks-008 on top-012 |
+| reserved M7 tracks used | 0 | 0 of 13,955 M7 shapes, routed | checks-008 on top-012 |
 | block outline | about 450 x 226 um | 586.27 x 271.35 um | top-005 |
-| full sign-off | SIGNOFF PASS | tile PASS; top OPEN (routing, drc, lvs, slack, clocks, electrical) | release-002 |
+| full sign-off | SIGNOFF PASS | tile PASS (tile-013); top OPEN on top-010 (routing, drc, lvs, slack, clocks, electrical; release-002), and on top-012 slack, electrical and routing open in a run of those checks alone | tile-013, release-002, top-012 |
 
 ## Documents
 
@@ -114,52 +117,64 @@ CI runs `.ci/run`, which installs make, rsync, gzip and pytest and then calls
 These stand beside `signoff` and check what it leaves to the project. Each
 has been seen to fail on a broken copy of its input (`make checks-bad`, runs
 checks-007 and release-001 on the outputs of tile-010 and top-010, and
-release-002 on those of tile-012 and top-010). The results below are those of
-`make checks` within release-002.
+release-002 on those of tile-012 and top-010). The broken-input runs were
+not repeated on the outputs of tile-013 and top-012. The results below are
+those of `make checks` on the outputs of tile-013 and top-012 (run
+checks-008).
 
 | check | what it reads | result |
 |---|---|---|
 | floorplan, pins, layers, utilization of the tile | placed tile | pass, 51.7% (tile-010) |
-| scan shift through every chain | final netlists | pass, tile 4 chains, top 17 chains of 68,811 flops (release-002) |
-| SLVT share and hold-buffer area | final databases | pass, tile 19.6% and 5.90%, top 11.0% and 8.75% (release-002) |
-| four-state simulation after reset | RTL in Icarus | pass, tile and top (release-002) |
-| channels, crossings, tied inputs, reserved M7 tracks, macros | final top database | pass (release-002) |
-| flat clock and timing over tiles and top, both corners | final netlists and SPEF | fail, see Open items (release-002) |
+| scan shift through every chain | final netlists | pass, tile 4 chains, top 17 chains of 68,811 flops (checks-008) |
+| SLVT share and hold-buffer area | final databases | pass, tile 19.2% and 5.93%, top 12.4% and 8.91% (checks-008) |
+| four-state simulation after reset | RTL in Icarus | pass, tile and top (checks-008) |
+| channels, crossings, tied inputs, reserved M7 tracks, macros | final top database | pass, channels 9.98 and 9.99 um, 0 of 13,955 M7 shapes on reserved tracks (checks-008) |
+| flat clock and timing over tiles and top, both corners | final netlists and SPEF | fail, see Open items (checks-008) |
+
+The flat clock check's message counts every register as one "in block
+instances", because it tests the clock pin's full name for a slash, which
+every pin name has. Its limits are judged over all registers and are not
+affected.
 
 ## Open items
 
 The full list, with figures, is `signoff/pending`. In short:
 
-- The tile is signed off with margins of a fraction of a ps (setup +0.14 ps
-  at SS, hold +0.2 ps at TT; tile-012). Flat timing at the top reads hold
-  inside a block a few ps worse than the block alone.
-- The top's new clock tree (taps of their own for clock gates and SRAMs)
-  brought the latest register to 614.2 ps and the flat skew to 158.7 ps at
-  the slow corner (top-010), from 812.2 ps and 335.4 ps in top-009, and to
-  138.3 ps with the tile of tile-012 (release-002), but both are still over
-  their limits. Two lane-queue gate groups of the crossbar are spread
-  over 200 um and set both ends. Setup misses by up to 209 ps at clock-gate
-  enables, and hold by up to 57 ps on scan inputs of the latest group
-  (top-010). Hold buffers take 8.75% of the cell area, under the 10% limit.
-- The top's detailed route left 267 markers, all over one record macro of
-  column 3. The full sign-off runs (release-001, release-002) found there 29 DRC markers in
-  the deck's sample of windows and 33 shorts in the metal trace. The top also
-  has 270 pins over the slew limit, and 110 clock pins over 60 ps of clock
-  slew at TT, the worst in the lane queue of `crossbar.queue[6]` (release-002).
-- The top's global route keeps its overflow over column 3's record macros.
-  The cause and a pin order with a placement blockage that cut the horizontal
-  overflow from 366 to 142 in a trial are in run top-011; the change restarts
-  the top from its floorplan and is not in the flow yet.
+- The tile is signed off with a few ps of hold margin at each corner (+1.4 ps
+  at FF, +2.1 ps at TT; tile-013). A rebuild from an empty build folder on
+  another machine did not repeat tile-012's routed tile exactly, so its
+  figures move by a few ps and cells between builds. Flat timing at the top
+  reads hold inside a block a few ps worse than the block alone.
+- The top misses setup where a signal crosses the band. In top-012 the worst
+  paths run from `rec_ready` on the east edge to the output-buffer clock
+  gates of record columns 0 and 1, 480 um away (-316.4 ps), from one lane
+  queue's offer to another queue's offer gate, and from `fetch_ready` to the
+  lane queues' `port_ready` registers. Each gate whose registers are spread
+  wide is tapped early, which costs its enable up to a further 230 ps. A
+  split of such gates by location gave a wider clock spread and was not kept
+  (top-012). Hold misses by up to 49 ps (flow) and the hold buffers take
+  8.91% of the cell area (top-012), under the 10% limit.
+- The flat clock over tiles and top exceeds its limits: latest register
+  652.9 ps and skew 179.4 ps at the slow corner (checks-008 on top-012;
+  614.2 and 138.3 ps on top-010). The top's tree was balanced on views
+  written from the tile's clock tree database (tile insertion 221.7 ps),
+  not on the routed tile's.
+- The top's detailed route left 66 markers in top-012, all over column 3's
+  record macros, where M6 is the only horizontal layer (267 in top-010). The
+  new pin order and the blockage over the macros took the global route's
+  overflow from 881 to 616, but 540 of those overflows remain over that
+  macro row. A wider spacing of column 3's macros, with room for their logic,
+  was not tried. The last DRC and LVS runs (release-002) read top-010's
+  layout, with 29 markers and 33 shorts over the same macros.
+- The top also has 324 pins over the slew limit, worst 764 ps (top-012,
+  flow), and its gated subtrees had 110 clock pins over 60 ps of clock slew
+  at TT in release-002.
 - Both levels are well above the specification's cell estimates (rtl-001), so
   the tile and block outlines are larger than planned. The locked planned sizes
   are twice the estimates, and `signoff/pending` lists that too.
-- `make signoff` ran as one command twice (release-001 on tile-010, release-002
-  on tile-012), each in a clean clone whose build folder held the stage
-  outputs with the same input hashes. It therefore redid only the sign-off
-  runs, the top's GDS merge, the pictures and the own checks. A rebuild from
-  an empty folder by the same command was not run: by the stage times of
-  tile-010 and top-010 it takes about nine to ten hours on this machine.
-  Every stage it calls was run from an empty build folder by its own make
-  target in tile-010 and top-010, and the tile's ECO stage in tile-012.
-- The top's routed database (top-010) was built and balanced on the tile's
-  views of tile-010; its sign-off in release-002 reads those of tile-012.
+- `make signoff` has not run from an empty build folder as one command. Each
+  of its stages ran from an empty build folder by its own make target in
+  tile-013 and top-012 (about 3 and 4.5 hours here, side by side), and the
+  command itself ran on cached stages in release-001 and release-002. The
+  full sign-off of top-012 and the own checks' broken-input runs on its
+  outputs were not run.
