@@ -16,27 +16,27 @@ checks-004,2026-12-20,tile,cts,fa7ad45,-11.1,-60.5,9.8,,,,,check_clock on the ti
 checks-005,2026-12-20,top,place,1da256b,,,,,,,,check_top_floorplan: channels 9.99 and 9.98 um; 1400 crossings joined and aligned; 1400 upper tile inputs tied; 0 M7 shapes on reserved tracks
 tile-008,2026-12-20,tile,global_route,fa7ad45,-15.2,-15.2,8.9,0,,6919.6,50788,RTL of c2eb372 (6557 flops); 4 chains stitched; tree spread 56 ps at 250 ps mean; hold buffers 9.03% of cell area over the 8% limit
 top-005,2026-12-20,top,place,09a68c5,-128.8,-2665.7,-2.2,678,,11047,85720,RTL of 9986dd1; fetch pins below the record pins on the east edge and soft blockages in the SRAM channels; trial global route overflow 2682 -> 678 (42 horizontal; 636 on the unbuffered clk); cells and area with taps and ties
-rtl-001,2026-12-20,tile,synth,878188f,,,,,,4770,34531,make tile-cells: MERGE_SLOTS 4 gives 34531 cells, 8 gives 34819, 16 gives 35439; 4 chosen as nearest the 24000 estimate
-top-006,2026-12-20,top,global_route,878188f,-200.1,-5273.4,-14.8,875,,12468,92326,clock tree with macro pins rejoined by script and gates lifted; registers 246-653 ps; 17315 hold buffers (10.1%); global route still in overflow removal (638 on clknet_0_clk over the lower tiles, 237 over column 3's macros); no detailed route
+rtl-001,2026-12-20,tile,synth,878188f,,,,,,4770,34531,"make tile-cells: MERGE_SLOTS 4 gives 34531 cells, 8 gives 34819, 16 gives 35439; 4 chosen as nearest the 24000 estimate"
+top-006,2026-12-20,top,global_route,878188f,-200.1,-5273.4,-14.8,875,,12468,92326,"clock tree with macro pins rejoined by script and gates lifted; registers 246-653 ps; 17315 hold buffers (10.1%); global route still in overflow removal (638 on clknet_0_clk over the lower tiles, 237 over column 3's macros); no detailed route"
 ci-001,2026-12-20,both,ci,628aa22,,,,,,,,make test from a clean clone with an empty HOME: 22 min; 5 steps passed; top-early failed on 4 unconstrained u_tile_upper_*/scan_en pins (fixed in the next commit); mutants 29 of 30 and 18 of 20 caught
 top-007,2026-12-20,top,place,cd3441a,10.4,0.0,-10.5,,,,87842,make top-place of the current RTL from synthesis; ideal clocks; 4 slew violations at the lower tiles scan_en pins
-ci-002,2026-12-20,both,ci,cd3441a,,,,,,,,make test from a clean clone with an empty HOME: 23 min; 6 passed 0 failed (model, lock, bench and mutants, tile to global placement with early sign-off, four-state, top early sign-off)
+ci-002,2026-12-20,both,ci,cd3441a,,,,,,,,"make test from a clean clone with an empty HOME: 23 min; 6 passed 0 failed (model, lock, bench and mutants, tile to global placement with early sign-off, four-state, top early sign-off)"
 bench-002,2026-12-20,both,function,9ed834d,,,,,,,,signoff bench/coverage/mutants at -j 3: tile 100% of lines and branches (from 99.79% and 99.61%) and 28 of 30 and 19 of 20 mutants (from 24 and 19); top 100% and 100% with 29 of 30 and 18 of 20; 11 runs 6.6 s; CI adds coverage of both levels (+3 min tile and +2 min top at -j 3)
 top-008,2026-12-20,top,place,907671c,-28.8,-148.7,-7.2,,,,71475,make top-place from synthesis; 17 scan chains stitched after global placement and 16372 scan tie cells removed; own M7 tracks (the platform had overridden them); ideal clocks; tile timed by views from its clock tree database
 top-008,2026-12-20,top,cts,b02b1f8,-157.9,-8668.2,-152.8,,,11724.6,75064,column tree with trunk repeaters and tile feeds through the channels; groups balanced at 601-616 ps; free-running registers 594-632 ps and band 583-788 ps; hold repair stopped by RSZ-0060 at 14833 buffers (9.22% of cell area) with scan-input holds left
 top-008,2026-12-20,top,global_route,7b7bd74,-287.7,-24709.9,-163.4,772,,,,own global route step with 5 extra iterations and M6 adjustment 0.05; 768 horizontal overflows over column 3's record macros; routed tile views (tile insertion 220.7 ps)
 top-008,2026-12-20,top,detailed_route,7b7bd74,,,,772,5837,,,detailed routing on five threads: 31719 violations after the first iteration (36 min after 16 min of pin access) and 5837 after the second (34 min); still running when recorded; no final database yet
-tile-009,2026-12-20,tile,final,b2428f8,-2.2,-2.2,-6.1,0,0,6677.5,46192,routed and ECO by threshold swaps; flow figures at slow setup and fast hold; sign-off setup +0.2 ps and hold -6.1 ps on 5 scan feedthrough ports; 83-122 pins over the slew limit on one net; 0 routing markers; hold buffers 5.74%; SLVT 19.5%; utilization 51.7% placed; skew 50.4 ps at 228 ps mean; sign-off FAIL on slack and electrical, 24 checks passed
-ci-003,2026-12-20,both,ci,f391969,,,,,,,,make test from a clean clone with an empty HOME: 24 min; 6 passed 0 failed (model, lock, bench with coverage and mutants, tile to global placement with early sign-off, four-state, top early sign-off); later commits touch docs, runs, pending and own checks only
-checks-006,2026-12-20,both,final,1175dfd,,,,,,,,make checks-bad on the routed tile and the top-008 placement: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input
-top-009,2026-12-20,top,final,7b7bd74,-379.5,-55727.2,-152.6,772,4554,11724.6,75064,detailed route of the top-008 global route stopped after three passes (31719 5837 4554 markers); 14 clock nets renamed so the netlist reads back; flow report with extracted parasitics per corner; flat check across levels: insertion 812.2 ps and skew 335.4 ps at slow, setup -299.0 ps and hold -184.6 ps; 17 scan chains shift through the final netlists; sign-off setup -404 ps and hold -150 ps, 388 slew pins, 224 shorts
+tile-009,2026-12-20,tile,final,b2428f8,-2.2,-2.2,-6.1,0,0,6677.5,46192,"routed and ECO by threshold swaps; flow figures at slow setup and fast hold; sign-off setup +0.2 ps and hold -6.1 ps on 5 scan feedthrough ports; 83-122 pins over the slew limit on one net; 0 routing markers; hold buffers 5.74%; SLVT 19.5%; utilization 51.7% placed; skew 50.4 ps at 228 ps mean; sign-off FAIL on slack and electrical, 24 checks passed"
+ci-003,2026-12-20,both,ci,f391969,,,,,,,,"make test from a clean clone with an empty HOME: 24 min; 6 passed 0 failed (model, lock, bench with coverage and mutants, tile to global placement with early sign-off, four-state, top early sign-off); later commits touch docs, runs, pending and own checks only"
+checks-006,2026-12-20,both,final,1175dfd,,,,,,,,"make checks-bad on the routed tile and the top-008 placement: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input"
+top-009,2026-12-20,top,final,7b7bd74,-379.5,-55727.2,-152.6,772,4554,11724.6,75064,"detailed route of the top-008 global route stopped after three passes (31719 5837 4554 markers); 14 clock nets renamed so the netlist reads back; flow report with extracted parasitics per corner; flat check across levels: insertion 812.2 ps and skew 335.4 ps at slow, setup -299.0 ps and hold -184.6 ps; 17 scan chains shift through the final netlists; sign-off setup -404 ps and hold -150 ps, 388 slew pins, 224 shorts"
 tile-010,2026-12-20,tile,final,24d00ef,-3.1,-36.6,-4.8,0,0,6674.2,46222,rebuilt from synthesis; slew repair after the tree with a 20% margin and a delay cell at each ft_scan_out and up_scan_en; routed clean in 81 min on 8 threads; ECO swaps 17 port buffers to RVT and 111 setup cells faster; hold buffers 5.90%; SLVT 19.4%; clock arrival 183.1-252.5 ps; sign-off setup met and hold -4.8 ps on 3 feedthrough ports
 top-010,2026-12-20,top,cts,0708a9e,-64.1,-2284.4,6.6,,,11703.5,,same placement as the baseline tree of the top-008 scripts (-118.0 ps setup and -158.4 ps hold after repair with 14844 hold buffers and RSZ-0060); gate and SRAM taps with splitters; band and tiles 522.0-589.5 ps; 10037 hold buffers (8.75%); tile model insertion 226.4 ps
 top-010,2026-12-20,top,global_route,0708a9e,-128.0,-14199.2,-64.1,881,,,,own global route step with 5 extra iterations on 8 threads; overflow over column 3's record macros as before (baseline tree on the same placement 935)
 top-011,2026-12-20,top,global_route,53e0820,,,,142,,,,trial global route of placed databases without clock tree: base 366 horizontal overflows; record pins reordered 468; with a soft blockage over column 3's corridor 142; kept as a patch (runs/top-011-congestion.diff)
-top-010,2026-12-20,top,final,0708a9e,-209.2,-33022.9,-57.2,881,267,11703.5,70563,13 detailed routing passes on 8 threads (191 min); every marker over record macro u_rec3_2; flat check: insertion 614.2 ps and skew 158.7 ps at slow, 442.0 ps and 133.9 ps at fast, setup -209.2/+25.8 ps, hold -12.4/-57.2 ps; 17 scan chains shift; sign-off setup -209 ps (840 endpoints) and hold -57 ps (136), 270 slew pins, 33 shorts; drc not reported at the close (36 of 331 windows)
-ci-004,2026-12-20,both,ci,0708a9e,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 31 min on a loaded machine; 6 passed 0 failed; later commits change docs, runs and signoff/pending, whose early sign-off runs of both levels were repeated (PARTIAL, exit 0)
-checks-007,2026-12-20,both,final,03fe237,,,,,,,,make checks-bad on the final databases of tile-010 and top-010: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input
+top-010,2026-12-20,top,final,0708a9e,-209.2,-33022.9,-57.2,881,267,11703.5,70563,"13 detailed routing passes on 8 threads (191 min); every marker over record macro u_rec3_2; flat check: insertion 614.2 ps and skew 158.7 ps at slow, 442.0 ps and 133.9 ps at fast, setup -209.2/+25.8 ps, hold -12.4/-57.2 ps; 17 scan chains shift; sign-off setup -209 ps (840 endpoints) and hold -57 ps (136), 270 slew pins, 33 shorts; drc not reported at the close (36 of 331 windows)"
+ci-004,2026-12-20,both,ci,0708a9e,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 31 min on a loaded machine; 6 passed 0 failed; later commits change docs, runs and signoff/pending, whose early sign-off runs of both levels were repeated (PARTIAL, exit 0)"
+checks-007,2026-12-20,both,final,03fe237,,,,,,,,"make checks-bad on the final databases of tile-010 and top-010: four-state (tile and top), scan shift, SLVT share, flat clock and top floorplan checks each failed on its broken input"
 tile-011,2026-12-20,tile,eco,d12702d,,,,,378,,,"cell ECO on the routed tile-010 (13 port delay cells, one clock buffer; runs/tile-011-eco.diff): detailed route 400 then 378 markers (189 M1 and 189 M2 spacing) in two passes of 22 and 14 min on 8 threads; stopped; not in the flow"
 release-001,2026-12-20,both,signoff,322768f,-209.2,,-57.2,,29,11703.5,70563,"make signoff in a clean clone on the stage outputs of tile-010 and top-010 (1 h 53 min): tile SIGNOFF OPEN (24 passed; slack and clocks open); top SIGNOFF OPEN (22 passed; routing 276 markers, DRC 29 markers in 331 of 1652 windows, LVS 33 shorts, slack, clock slew 239.1 ps at TT on 110 pins, electrical, levels); own checks 6 of 7 (flat clock and timing fail); checks-bad passed"
 ci-005,2026-12-20,both,ci,5c14168,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 25 min (22:34 to 22:59) beside the tile ECO run; 6 passed 0 failed
@@ -46,5 +46,5 @@ ci-006,2026-12-21,both,ci,2af402a,,,,,,,,bash .ci/run on a clean clone with an e
 ci-007,2026-12-21,both,ci,fcf61dc,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.5 min (02:32 to 02:59) beside the tile and top flows; 6 passed 0 failed
 tile-013,2026-12-21,tile,final,fcf61dc,9.7,0.0,1.4,,0,6706.3,46574,"rebuilt from an empty build folder on a new machine with the stage inputs of tile-012, not identical to it: ECO with 6 port delay cells, no clock buffer and 10 setup swaps; sign-off SIGNOFF PASS (26 passed): setup +11.5 ps at SS, hold +1.4 ps at FF, clock slew 36.3 ps at TT"
 ci-008,2026-12-21,both,ci,a7c0030,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.5 min (05:31 to 05:58) beside the top's detailed routing; 6 passed 0 failed
-top-012,2026-12-21,top,final,a7c0030,-316.4,-29206.3,-49.0,616,66,11840.0,71410,"rebuilt from an empty build folder with column 3's record pins low on the east edge and a soft blockage over its macros, and the new threshold-swap ECO stage (1118 setup, 528 hold, 132 slew swaps); detailed route 129 min on 12 threads, 66 markers over column 3's macros; signoff --only slack,electrical,routing: setup -309 ps at SS (599 endpoints), hold -49 ps at FF (386), 324 slew pins; a split of clock gates by location was tried at the tree and not kept"
+top-012,2026-12-21,top,final,a7c0030,-316.4,-29206.3,-49.0,616,66,11840.0,71410,"rebuilt from an empty build folder with column 3's record pins low on the east edge and a soft blockage over its macros, and the new threshold-swap ECO stage (1118 setup, 528 hold, 132 slew swaps); detailed route 129 min on 12 threads, 66 markers over column 3's macros; signoff --only slack,clocks,electrical,routing: setup -309 ps at SS (599 endpoints), hold -49 ps at FF (386), 324 slew pins, clock slew 341.4 ps at TT, port skew 62.8 ps at SS; a split of clock gates by location was tried at the tree and not kept"
 checks-008,2026-12-21,both,final,a7c0030,,,,,,,,"make checks on the outputs of tile-013 and top-012: 6 of 7 steps passed; flat clock and timing failed (slow: latest 652.9 ps, skew 179.4 ps, setup -279.0 ps, hold -35.0 ps; fast: skew 157.3 ps, setup -81.2 ps, hold -49.0 ps); checks-bad not run"

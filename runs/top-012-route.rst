@@ -184,17 +184,22 @@ Sign-off checks and own checks
 
 The full sign-off of the top was not run. ``signoff run
 signoff/tau_top.toml --only slack,clocks,electrical,routing -j 10`` ran on
-the routed top, beside ``make checks``. Its slack, electrical and routing
-checks took 7, 7 and 24 minutes::
+the routed top, beside ``make checks``. Its slack, electrical, routing and
+clocks checks took 7, 7, 24 and 54 minutes::
 
    OPEN  electrical   1 of 13 items passed, 425 s
    OPEN  slack        26 of 36 items passed, 428 s
    OPEN  routing      4 of 20 items passed, 1427 s
+   OPEN  clocks       12 of 16 items passed, 3225 s
       fail setup/func/SS: -0.3091 ns (at least 0), rec_ready[0] to record_column[0].fifo.buffer.head_gate.icg/ENA; 599 of 36804 endpoints miss
       fail hold/func/FF: -0.048984 ns (at least 0), crossbar.queue[5].lane_queue.entry[0].stored_port[0]$_DFF_P_/QN to
            crossbar.queue[5].lane_queue.offer_slot[5]$_DFF_P_/SI; 386 of 36661 endpoints miss
 
-CLOCKS_RESULT
+The clocks check found 122 of 16,355 clock pins over 60 ps of slew at TT,
+the worst 341.4 ps at ``crossbar.queue[5].lane_queue.offer_slot[11]``, and a
+port skew of 62.8 ps at SS (59 of 2,519 port registers over 47.2 ps, the
+worst in record column 3's output buffer) and 50.3 ps at TT (12 over). The
+routing check read the router's 66 markers, 25 of them shorts on M6.
 
 ``make checks`` on the outputs of tile-013 and top-012 (run checks-008)
 passed six of its seven steps. The flat clock and timing step failed::

@@ -67,8 +67,8 @@ the fast corner hold.
 | top hold buffers, share of cell area | under 10% | 8.91% (10,333 cells) | top-012 |
 | top SLVT share | at most 35% | 12.4% | top-012 |
 | top slew, SS | at most 320 ps | 324 pins over, worst 764 ps; two outputs at up to 26.9 fF against 23.0 fF | top-012 |
-| top clock slew, TT / port skew, SS | at most 60 ps / 47.2 ps | 239.1 ps, 110 of 16,355 clock pins over / 37.0 ps | release-002 |
-| top static IR drop / power, workload, TT | at most 1.5% / measured only | 1.32% / 266.3 mW, 231.0 mW of it in the macros (each tile at its own 15.14 mW, the SRAMs by estimate) | release-002 |
+| top clock slew, TT / port skew, SS | at most 60 ps / 47.2 ps | 341.4 ps, 122 of 16,355 clock pins over / 62.8 ps, 59 of 2,519 port registers over (sign-off, clocks only) | top-012 |
+| top static IR drop / power, workload, TT | at most 1.5% / measured only | 1.32% / 266.3 mW, 231.0 mW of it in the macros (each tile at its own 15.14 mW, the SRAMs by estimate; top-010 layout) | release-002 |
 | flat clock, all registers, slow | skew 100 ps, insertion at most 595 ps | skew 179.4 ps, insertion 652.9 ps | checks-008 on top-012 |
 | flat clock, all registers, fast | skew 100 ps, insertion at most 595 ps | skew 157.3 ps, insertion 472.9 ps | checks-008 on top-012 |
 | flat timing, both levels | 0 | setup -279.0 ps, hold -35.0 ps (slow); setup -81.2 ps, hold -49.0 ps (fast) | checks-008 on top-012 |
@@ -76,7 +76,7 @@ the fast corner hold.
 | channels between tiles | at most 10 um | 9.99 and 9.98 um | checks-008 on top-012 |
 | reserved M7 tracks used | 0 | 0 of 13,955 M7 shapes, routed | checks-008 on top-012 |
 | block outline | about 450 x 226 um | 586.27 x 271.35 um | top-005 |
-| full sign-off | SIGNOFF PASS | tile PASS (tile-013); top OPEN on top-010 (routing, drc, lvs, slack, clocks, electrical; release-002), and on top-012 slack, electrical and routing open in a run of those checks alone | tile-013, release-002, top-012 |
+| full sign-off | SIGNOFF PASS | tile PASS (tile-013); top OPEN on top-010 (routing, drc, lvs, slack, clocks, electrical; release-002), and on top-012 slack, clocks, electrical and routing open in a run of those checks alone | tile-013, release-002, top-012 |
 
 ## Documents
 
@@ -166,9 +166,10 @@ The full list, with figures, is `signoff/pending`. In short:
   macro row. A wider spacing of column 3's macros, with room for their logic,
   was not tried. The last DRC and LVS runs (release-002) read top-010's
   layout, with 29 markers and 33 shorts over the same macros.
-- The top also has 324 pins over the slew limit, worst 764 ps (top-012,
-  flow), and its gated subtrees had 110 clock pins over 60 ps of clock slew
-  at TT in release-002.
+- The top also has 324 pins over the slew limit at SS, worst 764 ps, 122
+  clock pins over 60 ps of clock slew at TT, worst 341.4 ps in a lane
+  queue's gated subtree, and a port skew of 62.8 ps at SS against 47.2 ps
+  (top-012, sign-off checks alone).
 - Both levels are well above the specification's cell estimates (rtl-001), so
   the tile and block outlines are larger than planned. The locked planned sizes
   are twice the estimates, and `signoff/pending` lists that too.
