@@ -15,6 +15,7 @@ link_design $::env(CHECK_TOP)
 # once for every instance of that block.
 read_spef $::env(CHECK_TOP_SPEF)
 set block_instances 0
+set block_names {}
 foreach {module spef} $::env(CHECK_BLOCK_SPEFS) {
     set instances [get_cells -hierarchical -filter "ref_name == $module" *]
     if {![llength $instances]} {
@@ -23,6 +24,7 @@ foreach {module spef} $::env(CHECK_BLOCK_SPEFS) {
     }
     foreach instance $instances {
         read_spef -path [get_full_name $instance] $spef
+        dict set block_names [get_full_name $instance] 1
         incr block_instances
     }
 }
@@ -61,7 +63,10 @@ foreach pin [all_registers -clock $clock -clock_pins] {
         continue
     }
     lappend arrivals $arrival
-    if {[string first / [get_full_name $pin]] >= 0 && $block_instances} {
+    # A register inside a block instance has that instance's name before the
+    # first divider of its own name; every pin name has a divider.
+    set register [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $block_names [lindex [split $register /] 0]]} {
         lappend block_arrivals $arrival
     }
 }
