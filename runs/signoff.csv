@@ -23,16 +23,16 @@ tau_top,bench_first_fetch_cycles,25
 tau_top,bench_record_rate_pct,100
 tau_top,bench_request_rate_pct,100
 tau_top,bench_reset_request_rate_pct,100
-tau_top,cell_area_um2,11703.5
+tau_top,cell_area_um2,11840
 tau_top,core_area_um2,157224
 tau_top,die_area_um2,159085
 tau_top,excepted_endpoints,1544
 tau_top,exceptions,16
-tau_top,hold_slack_ns,-0.05717
+tau_top,hold_slack_ns,-0.048984
 tau_top,max_delays_ns,0.943
 tau_top,period_ns,0.943
-tau_top,power_mw,266.301
-tau_top,setup_slack_ns,-0.209244
+tau_top,power_mw,267.439
+tau_top,setup_slack_ns,-0.309099
 tau_top,synth_cells,50735
-tau_top,timed_endpoints,76294
-tau_top,wire_length_um,1.2107e+06
+tau_top,timed_endpoints,76296
+tau_top,wire_length_um,1.28279e+06
