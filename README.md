@@ -180,7 +180,11 @@ The full list, with figures, is `signoff/pending`. In short:
   `runs/top-013-eco.diff`) could not be routed: the detailed router of this
   installation stops with DRT-1231 on a pin of a register in place, also
   when it takes up the unchanged routed top with no new cell. The ECO is not
-  in the flow, and its effect on timing is unknown.
+  in the flow, and its effect on timing is unknown. On global-route
+  parasitics, buffering every net over 80 um took the worst setup slack
+  from -295.0 to -199.4 ps but the total from -17.9 to -30.3 ns, and the
+  ECO's own choice of nets made both worse (top-013); neither was carried
+  to a detailed route.
 - Both levels are well above the specification's cell estimates (rtl-001), so
   the tile and block outlines are larger than planned. The locked planned sizes
   are twice the estimates, and `signoff/pending` lists that too.
