@@ -65,6 +65,8 @@ Routing the ECO
   the same pin with the same error.
 * An incremental route of the unchanged routed database, with no ECO cell
   at all, stopped at the same pin with the same error.
+* The same, with the router's ``pin_access`` run first as the stock global
+  route step does, stopped at the same pin with the same error.
 
 So the detailed router of this installation cannot take up the routed top
 again, whatever the ECO adds; no timing of an ECO result exists. The tile's
