@@ -19,8 +19,8 @@ column 3's record macros and a threshold-swap ECO stage, built the top of
 run top-012 from an empty build folder on the tile of tile-013. Its full
 sign-off report (`make signoff`, run release-003) reads SIGNOFF FAIL, and
 every miss stands in `signoff/pending` with its figure: setup misses by
-309 ps at SS, its detailed route left 66 markers and the metal trace 10
-shorts, all over column 3's record macros. The RTL is frozen at commit
+309 ps at SS, its detailed route left 66 markers, all over column 3's
+record macros, and the metal trace finds 10 shorts. The RTL is frozen at commit
 `cd3441a` (see the specification's introduction).
 
 ![Routed tile: 136 x 91 um, M2 to M6, with the M5 and M6 power straps](runs/tile-013-routed.png)
