@@ -51,3 +51,4 @@ checks-008,2026-12-21,both,final,a7c0030,,,,,,,,"make checks on the outputs of t
 release-003,2026-12-21,both,signoff,7a3a2c2,-309.1,,-49.0,,0,11840.0,71410,"make signoff in the working copy on the stage outputs of tile-013 and top-012 (2 h 15 min), with the flat clock check's corrected message: tile SIGNOFF PASS (26 passed); top SIGNOFF FAIL (23 passed; drc failed only on its stale pending row, the deck found no judged marker in 331 of 1652 windows; LVS 10 shorts; routing 66 markers; slack -309 ps SS, hold -49 ps FF; clock slew 341.4 ps TT; 324 slew pins; IR 1.01/1.11%; 267.4 mW; utilization 73.1%); own checks 6 of 7 (flat clock and timing fail as in checks-008); checks-bad passed"
 top-013,2026-12-21,top,eco,7a3a2c2,,,,,,,,"trial ECO on top-012's routed database (runs/top-013-eco.diff, not in the flow): 514 repeaters on 383 of 473 nets and 42 clock buffers on 19 nets planned on extracted wires and legalized; incremental detailed routing stopped with DRT-1231 on a register in place, also with a site of padding and with no ECO cell at all; global-route parasitics of top-012's tree show the worst path's long net (783 ps slew at place40368/A); design-wide repair_design with an 80 um cap there (4836 buffers): WNS -295.0 to -199.4 ps, TNS -17.9 to -30.3 ns; the ECO's targeted buffering there: WNS -375.7 ps, TNS -109.5 ns"
 ci-009,2026-12-21,both,ci,4a2b61f,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.8 min (11:13 to 11:41) beside trial sessions of the top; 6 passed 0 failed
+ci-010,2026-12-21,both,ci,97ba3c0,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 24.3 min (12:27 to 12:51) on an idle machine; 6 passed 0 failed
