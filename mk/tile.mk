@@ -10,15 +10,16 @@ TILE_LOGS    := $(TILE_BUILD)/logs/asap7/tau_tile/base
 TILE_REPORTS := $(TILE_BUILD)/reports/asap7/tau_tile/base
 TILE_STAMPS  := $(TILE_BUILD)/stamps
 
-# Four threads in every run, so that placement repeats exactly
-# The flow's stage goals carry no order of their own, so they run one at a time
+# Fixed thread counts, so that every stage repeats exactly
+# Four threads up to placement and eight from the clock tree on. Both counts are stage
+# inputs. The flow's stage goals carry no order of their own, so they run one at a time
 # even under a parallel make (a parallel run once read 1_2_yosys.v before it was written).
+TILE_THREADS      := 4
+TILE_LATE_THREADS := 8
 TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/tile/config.mk WORK_HOME=$(abspath $(TILE_BUILD)) \
-	NUM_CORES=4 DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)'
-
-# The clock tree and routing take eight threads, also fixed for every run
-TILE_ORFS_LATE = $(subst NUM_CORES=4,NUM_CORES=8,$(TILE_ORFS))
+	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)'
+TILE_ORFS_LATE = $(subst NUM_CORES=$(TILE_THREADS),NUM_CORES=$(TILE_LATE_THREADS),$(TILE_ORFS))
 
 # Stage inputs
 # A stage is redone when the content of its inputs, or of an earlier stage's
@@ -28,10 +29,10 @@ TILE_SYNTH_INPUTS := $(TILE_RTL) flow/tile/config.mk flow/common/synth.mk \
 	flow/common/synth_canonicalize.tcl flow/common/tau_clock_gate.v \
 	flow/common/dont_use.mk constraints/tau_tile_func.sdc constraints/tau_tile_flow.sdc
 TILE_FLOORPLAN_INPUTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
-	flow/tile/pdn_check.tcl flow/common/scan_replace.tcl
+	flow/tile/pdn_check.tcl flow/common/scan_replace.tcl flow/tile/parasitics.tcl
 TILE_GLOBAL_INPUTS := flow/common/scan_stitch.tcl flow/tile/global_place_post.tcl
 TILE_PLACE_INPUTS := flow/tile/place_report.tcl
-TILE_CTS_INPUTS := flow/tile/backend.mk flow/tile/parasitics.tcl flow/tile/cts_repair.tcl \
+TILE_CTS_INPUTS := flow/tile/backend.mk flow/tile/cts_repair.tcl \
 	flow/tile/summary.tcl
 TILE_GRT_INPUTS := flow/tile/route_layers.tcl flow/tile/route_report.tcl
 TILE_ROUTE_INPUTS :=
@@ -42,10 +43,10 @@ TILE_VIEWS_INPUTS := flow/tile/views.tcl constraints/tau_tile_func.sdc constrain
 
 tile_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 TILE_SYNTH_HASH     := $(call tile_hash,synth,$(TILE_SYNTH_INPUTS))
-TILE_FLOORPLAN_HASH := $(call tile_hash,$(TILE_SYNTH_HASH),$(TILE_FLOORPLAN_INPUTS))
+TILE_FLOORPLAN_HASH := $(call tile_hash,$(TILE_SYNTH_HASH) $(TILE_THREADS),$(TILE_FLOORPLAN_INPUTS))
 TILE_GLOBAL_HASH    := $(call tile_hash,$(TILE_FLOORPLAN_HASH),$(TILE_GLOBAL_INPUTS))
 TILE_PLACE_HASH     := $(call tile_hash,$(TILE_GLOBAL_HASH),$(TILE_PLACE_INPUTS))
-TILE_CTS_HASH       := $(call tile_hash,$(TILE_PLACE_HASH),$(TILE_CTS_INPUTS))
+TILE_CTS_HASH       := $(call tile_hash,$(TILE_PLACE_HASH) $(TILE_LATE_THREADS),$(TILE_CTS_INPUTS))
 TILE_GRT_HASH       := $(call tile_hash,$(TILE_CTS_HASH),$(TILE_GRT_INPUTS))
 TILE_ROUTE_HASH     := $(call tile_hash,$(TILE_GRT_HASH),$(TILE_ROUTE_INPUTS))
 TILE_ECO_HASH       := $(call tile_hash,$(TILE_ROUTE_HASH),$(TILE_ECO_INPUTS))

@@ -9,16 +9,19 @@ TOP_PNR_LOGS    := $(TOP_PNR_BUILD)/logs/asap7/tau_top/base
 TOP_PNR_REPORTS := $(TOP_PNR_BUILD)/reports/asap7/tau_top/base
 TOP_PNR_STAMPS  := $(TOP_PNR_BUILD)/stamps
 
-# The flow's stage goals carry no order of their own, so they run one at a time
-# even under a parallel make (a parallel run once read 1_2_yosys.v before it was written).
+# Fixed thread counts, so that every stage repeats exactly
+# Five threads up to the clock tree and twelve for routing and the final steps. Both counts
+# are stage inputs. Detailed routing took 191 minutes on eight in top-010, and nothing else
+# runs beside it in make signoff. The flow's stage goals carry no order of their own, so they
+# run one at a time even under a parallel make (a parallel run once read 1_2_yosys.v before
+# it was written).
+TOP_THREADS      := 5
+TOP_LATE_THREADS := 12
 TOP_PNR_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(abspath $(TOP_PNR_BUILD)) \
-	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=5 DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)' \
+	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)' \
 	$(TOP_PNR_ORFS_ARGS)
-
-# Routing and the final steps take twelve threads, also fixed for every run. Detailed routing
-# took 191 minutes on eight in top-010, and nothing else runs beside it in make signoff.
-TOP_PNR_ORFS_LATE = $(subst NUM_CORES=5,NUM_CORES=12,$(TOP_PNR_ORFS))
+TOP_PNR_ORFS_LATE = $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_LATE_THREADS),$(TOP_PNR_ORFS))
 
 # Stage inputs
 # A stage is redone when its inputs, or an earlier stage's, change in content. The tile's
@@ -43,10 +46,10 @@ TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl
 
 top_pnr_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 TOP_PNR_SYNTH_HASH     := $(call top_pnr_hash,synth,$(TOP_PNR_SYNTH_INPUTS))
-TOP_PNR_FLOORPLAN_HASH := $(call top_pnr_hash,$(TOP_PNR_SYNTH_HASH),$(TOP_PNR_FLOORPLAN_INPUTS))
+TOP_PNR_FLOORPLAN_HASH := $(call top_pnr_hash,$(TOP_PNR_SYNTH_HASH) $(TOP_THREADS),$(TOP_PNR_FLOORPLAN_INPUTS))
 TOP_PNR_PLACE_HASH     := $(call top_pnr_hash,$(TOP_PNR_FLOORPLAN_HASH),$(TOP_PNR_PLACE_INPUTS))
 TOP_PNR_CTS_HASH       := $(call top_pnr_hash,$(TOP_PNR_PLACE_HASH),$(TOP_PNR_CTS_INPUTS))
-TOP_PNR_ROUTE_HASH     := $(call top_pnr_hash,$(TOP_PNR_CTS_HASH),$(TOP_PNR_ROUTE_INPUTS))
+TOP_PNR_ROUTE_HASH     := $(call top_pnr_hash,$(TOP_PNR_CTS_HASH) $(TOP_LATE_THREADS),$(TOP_PNR_ROUTE_INPUTS))
 TOP_PNR_ECO_HASH       := $(call top_pnr_hash,$(TOP_PNR_ROUTE_HASH),$(TOP_PNR_ECO_INPUTS))
 
 TOP_PNR_SYNTH_STAMP     := $(TOP_PNR_STAMPS)/synth-$(TOP_PNR_SYNTH_HASH)

@@ -22,3 +22,8 @@ export SYNTH_ARGS     = -noabc
 
 # Kit clock gate and register names
 export SYNTH_CANONICALIZE_TCL = $(TAU_COMMON_DIR)/synth_canonicalize.tcl
+
+# Yosys on one thread
+# With its own thread pool it numbered the buffers of pass-through wires differently from
+# run to run, and placement then differed between rebuilds (tile-014).
+export YOSYS_MAX_THREADS = 1

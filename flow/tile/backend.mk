@@ -1,8 +1,5 @@
 # tau_tile settings from the clock tree to GDS
 
-# Estimates
-export LAYER_PARASITICS_FILE = $(TILE_DIR)/parasitics.tcl
-
 # Clock tree
 # Every level uses the SLVT BUFx12, so that branches through a clock gate and
 # free branches are built from the same delays. Levels are balanced across

@@ -52,6 +52,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Wire estimates of every stage
+export LAYER_PARASITICS_FILE = $(TILE_DIR)/parasitics.tcl
+
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
