@@ -82,22 +82,30 @@ The east end holds the fetch lanes' band registers and crossbar, the eight
 lane queues and port arbiters, and the twelve edge buffers. The placer left
 the record edge buffers next to the SRAMs and spread the lane queues over
 350 um, because each of their registers has more connections to the west than
-to the pins. The floorplan script therefore places their registers, and the
-placer the logic between them:
+to the pins. The floorplan script therefore places their registers in stacks,
+and the placer the logic between them:
 
-* Each edge buffer bit's registers go into one row near the bit's pin, with the
-  head register nearest the edge and the entries west of it. The bits are
-  spread evenly over the band's rows in pin order.
-* Each lane queue's registers fill a box 30 um wide and half the band high,
-  four boxes across west of the edge buffers, the lower row's lanes in the
-  south half and the upper row's in the north half. A narrow box keeps each
-  entry's 67 registers, and so its clock gate, within about 30 um. Each queue
-  has its own copy of the reset register in its box.
+* An edge buffer bit's head register and entries stand one above the other in
+  one stack, so the entries reach the head multiplexer on vertical layers. A
+  bit then needs two horizontal wires, the written word from the west and the
+  pin wire to the east. The stacks follow the pins from the south in tiers of
+  rows, from the edge westwards, and a buffer's control registers stand in
+  stacks of the same height at the place of its valid pin.
+* Each lane queue fills a box of its own between the macro row and the edge
+  buffers, four across and two high, the lower row's lanes in the south half
+  of the band and the upper row's in the north half. Within a box each bit's
+  output register and its entries form one stack, like an edge buffer's, and
+  the queue's control registers and its reset copy follow.
 
-The registers are fixed during global placement and free afterwards. Their
-share of the rows leaves gaps of one register's width for the logic that
-feeds them. The placer's target density is 0.62, since at 0.45 it pushed that
-logic 100 um and more away from the fixed registers (top-015).
+When each edge buffer bit's registers stood in one row instead (top-017), the
+wires from the entries to the head multiplexers ran along the rows, and global
+route overflowed 213,393 times at the east end. Stacked, the same edge buffers
+left no overflow near the pins (top-019).
+
+The registers are fixed during global placement and free afterwards. Each
+stack is followed by a gap of 1.5 register widths for the logic that feeds
+it. The placer's target density is 0.62, since at 0.45 it pushed that logic
+100 um and more away from the fixed registers (top-015).
 
 Over a tile the top has only M7, which is vertical, so nothing can turn east
 above the tiles. Every east pin sits on the band's own edge for that reason.

@@ -50,7 +50,8 @@ proc row_at {y} {
 }
 
 # Next free slot in the rows at y, walking west from x_end; returns the slot's west x or ""
-proc take_slot {y x_end width x_limit} {
+# The slot is taken unless commit is 0.
+proc take_slot {y x_end width x_limit {commit 1}} {
   if {![dict exists $::band_rows $y]} {
     return ""
   }
@@ -71,8 +72,10 @@ proc take_slot {y x_end width x_limit} {
         }
       }
       if {!$clash} {
-        dict lappend ::occupied $y [list $x [expr {$x + $width}]]
-        dict set ::slot_row $y $row
+        if {$commit} {
+          dict lappend ::occupied $y [list $x [expr {$x + $width}]]
+          dict set ::slot_row $y $row
+        }
         return $x
       }
     }
@@ -87,10 +90,71 @@ proc fix_at {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# Columns of registers
+# Each stack is a list of registers, bottom first, put one above the other at one x. Stacks
+# fill tiers of rows from x_east westwards, a tier being as tall as its first stack, and a
+# new tier starts when a stack is taller or the tier is tier_width wide. Each stack is followed
+# by a gap of spacing times a register's width for the logic that feeds it. A stack that
+# meets a tap cell at the west end of its tier goes to the next tier. Returns the westmost
+# x and the number of rows used, or -1 rows when the stacks do not fit.
+proc stack_columns {stacks rows x_east tier_width spacing x_limit} {
+  set west $x_east
+  set row_index 0
+  set tier_height 0
+  set x $x_east
+  foreach stack $stacks {
+    set height [llength $stack]
+    set gap [expr {round($spacing * [[[lindex $stack 0] getMaster] getWidth])}]
+    for {set attempt 0} {$attempt < 2} {incr attempt} {
+      if {$attempt > 0 || $height > $tier_height || $x_east - $x >= $tier_width} {
+        incr row_index $tier_height
+        set tier_height $height
+        set x $x_east
+      }
+      if {$row_index + $height > [llength $rows]} {
+        return [list $west -1]
+      }
+      set levels [lrange $rows $row_index [expr {$row_index + $height - 1}]]
+      set fits 1
+      foreach inst $stack level $levels {
+        if {[take_slot $level $x [[$inst getMaster] getWidth] $x_limit 0] eq ""} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        break
+      }
+    }
+    if {!$fits} {
+      return [list $west -1]
+    }
+    set stack_west $x
+    foreach inst $stack level $levels {
+      set slot [take_slot $level $x [[$inst getMaster] getWidth] $x_limit]
+      fix_at $inst $slot $level
+      set stack_west [expr {min($stack_west, $slot)}]
+    }
+    set x [expr {$stack_west - $gap}]
+    set west [expr {min($west, $stack_west)}]
+  }
+  return [list $west [expr {$row_index + $tier_height}]]
+}
+
+# Registers in stacks of at most height, in the given order
+proc chunks {regs height} {
+  set stacks {}
+  for {set first 0} {$first < [llength $regs]} {incr first $height} {
+    lappend stacks [lrange $regs $first [expr {$first + $height - 1}]]
+  }
+  return $stacks
+}
+
 # Registers of the east end, by owner
 set ::slot_row [dict create]
 set edge_regs [dict create]
-set queue_regs [dict create]
+set queue_bits [dict create]
+set queue_control [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
@@ -106,20 +170,30 @@ foreach inst [$block getInsts] {
     dict lappend edge_regs rec_valid\[$column\] [list 0 $inst]
   } elseif {[regexp {^fetch_edge\[(\d)\]\.buffer\.(valid|stored|read_pointer|write_pointer|credit)} $name -> port]} {
     dict lappend edge_regs fetch_valid\[$port\] [list 0 $inst]
+  } elseif {[regexp {^crossbar\.band_valid\[(\d)\]} $name -> lane]} {
+    dict lappend queue_control $lane $inst
+  } elseif {[regexp {^crossbar\.queue\[(\d)\]\.lane_queue\.offer_(word|port)\[(\d+)\]} $name -> lane kind bit]} {
+    dict lappend queue_bits $lane [list $kind $bit -1 $inst]
+  } elseif {[regexp {^crossbar\.queue\[(\d)\]\.lane_queue\.entry\[(\d+)\]\.stored_(word|port)\[(\d+)\]} $name -> lane entry kind bit]} {
+    dict lappend queue_bits $lane [list $kind $bit $entry $inst]
   } elseif {[regexp {^crossbar\.queue\[(\d)\]\.} $name -> lane] || [regexp {^queue_reset\[(\d)\]} $name -> lane]} {
-    dict lappend queue_regs $lane $inst
+    dict lappend queue_control $lane $inst
   }
 }
-if {[dict size $edge_regs] != 8 * 65 + 4 * 193 || [dict size $queue_regs] != 8} {
-  utl::error FLW 924 "East stage: [dict size $edge_regs] edge bits and [dict size $queue_regs] lane queues found."
+if {[dict size $edge_regs] != 8 * 65 + 4 * 193 || [dict size $queue_bits] != 8 || [dict size $queue_control] != 8} {
+  utl::error FLW 924 "East stage: [dict size $edge_regs] edge bits and [dict size $queue_bits] lane queues found."
 }
 
+set rows_y [lsort -integer [dict keys $::band_rows]]
+set register_width [[[lindex [dict get $queue_control 0] 0] getMaster] getWidth]
+
 # Edge buffers
-# The bits are spread evenly over the band's rows in the order of their pins, so each sits
-# a few rows from its pin at most. A buffer's valid, pointer, count and credit registers go
-# with its valid pin, beside its ready pin. Within a row the head registers come first from the edge,
-# then entry 0, entry 1 and so on, with a gap of TOP_EDGE_SPACING times a register's width
-# after each for the multiplexers that feed it.
+# Each bit's head register and entries stand one above the other, so the entry outputs
+# reach the head multiplexer on vertical layers and the only horizontal wires per bit are
+# the written word from the west and the pin wire to the east. A buffer's valid, pointer,
+# count and credit registers stand in stacks of the same height at the place of its valid
+# pin. The stacks follow the pins from the south, and all tiers are about as wide, so the
+# buffers cover the band's rows evenly.
 set spacing $::env(TOP_EDGE_SPACING)
 set edge_x [expr {[$core xMax] - [dbu 0.5]}]
 set pins_by_y {}
@@ -127,71 +201,76 @@ foreach pin_name [dict keys $edge_regs] {
   set box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
   lappend pins_by_y [list $pin_name [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set pins_by_y [lsort -integer -index 1 $pins_by_y]
-set rows_y [lsort -integer [dict keys $::band_rows]]
-set row_bits [dict create]
-set index 0
-foreach pin $pins_by_y {
-  set y [lindex $rows_y [expr {$index * [llength $rows_y] / [llength $pins_by_y]}]]
-  foreach reg [dict get $edge_regs [lindex $pin 0]] {
-    dict lappend row_bits $y $reg
+set stacks {}
+set rows_used 0
+foreach pin [lsort -integer -index 1 $pins_by_y] {
+  set regs {}
+  foreach reg [lsort -integer -index 0 [dict get $edge_regs [lindex $pin 0]]] {
+    lappend regs [lindex $reg 1]
   }
-  incr index
+  if {[string match *valid* [lindex $pin 0]]} {
+    set regs [chunks $regs [expr {[string match rec_* [lindex $pin 0]] ? 5 : 3}]]
+  } else {
+    set regs [list $regs]
+  }
+  foreach stack $regs {
+    lappend stacks $stack
+    incr rows_used [llength $stack]
+  }
 }
-set edge_west $edge_x
-set edge_limit [expr {[$core xMax] - [dbu 80.0]}]
-dict for {y regs} $row_bits {
-  set x $edge_x
-  foreach reg [lsort -integer -index 0 $regs] {
-    set inst [lindex $reg 1]
-    set width [[$inst getMaster] getWidth]
-    set slot [take_slot $y $x $width $edge_limit]
-    if {$slot eq ""} {
-      utl::error FLW 926 "East stage: no room for [plain_name $inst] in row [expr {$y / double($dbu)}]."
-    }
-    fix_at $inst $slot $y
-    set x [expr {$slot - round($spacing * $width)}]
-    set edge_west [expr {min($edge_west, $slot)}]
-  }
+set pitch [expr {(1.0 + $spacing) * $register_width}]
+set tier_width [expr {1.03 * $rows_used * $pitch / [llength $rows_y]}]
+lassign [stack_columns $stacks $rows_y $edge_x $tier_width $spacing [expr {[$core xMax] - [dbu 160.0]}]] \
+  edge_west rows_taken
+if {$rows_taken < 0} {
+  utl::error FLW 926 "East stage: the edge buffers do not fit the band's [llength $rows_y] rows."
 }
 
 # Lane queues
-# Eight boxes, four across and two high, west of the edge buffers: the lower row's lanes 0
-# to 3 in the south half of the band and the upper row's lanes 4 to 7 in the north half.
-# A box is narrow, so each entry's 67 registers take a few short rows and its clock gate
-# stays within about 30 um. Each queue's reset copy goes into its box. A queue's entries are
-# clock-gated, so its logic is smaller than an edge buffer's.
-set queue_east [expr {$edge_west - [dbu 2.0]}]
+# Each queue's registers fill a box of their own, four across and two high between the
+# macro row and the edge buffers: the lower row's lanes 0 to 3 in the south half of the
+# band and the upper row's lanes 4 to 7 in the north half. Within a box each bit's output
+# register and its entries stand one above the other, like an edge buffer's, and the
+# queue's control registers and reset copy follow in stacks of the same height, with the
+# lane's band valid register, which the queue's entry gates take their enables from. Left
+# to the placer, that register stood up to 126 um from the gates (top-020). The boxes
+# keep TOP_QUEUE_CHANNEL clear east of the macro row for column 3's macro pins and quad 3's
+# request registers, where global route overflowed with the boxes next to the macros
+# (top-020).
 set queue_spacing $::env(TOP_QUEUE_SPACING)
-set queue_width [dbu $::env(TOP_QUEUE_WIDTH)]
-set band_y0 [lindex [lsort -integer [dict keys $::band_rows]] 0]
-set band_y1 [lindex [lsort -integer [dict keys $::band_rows]] end]
-set box_rows [expr {($band_y1 - $band_y0) / $::row_height / 2}]
+set queue_east [expr {$edge_west - [dbu 2.0]}]
+set queue_west_limit [dbu [expr {$::top_east_x + $::env(TOP_QUEUE_CHANNEL)}]]
+set queue_width [expr {($queue_east - $queue_west_limit) / 4}]
+
+set half [expr {[llength $rows_y] / 2}]
 set queue_west $queue_east
-dict for {lane regs} $queue_regs {
-  set box_x1 [expr {$queue_east - (3 - $lane % 4) * $queue_width}]
-  set box_x0 [expr {$box_x1 - $queue_width}]
-  set box_y0 [expr {$band_y0 + ($lane / 4) * $box_rows * $::row_height}]
-  set row 0
-  set x $box_x1
-  foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $regs] {
-    set width [[$inst getMaster] getWidth]
-    while {1} {
-      set y [expr {$box_y0 + $row * $::row_height}]
-      set slot [take_slot $y $x $width $box_x0]
-      if {$slot ne ""} {
-        break
-      }
-      incr row
-      set x $box_x1
-      if {$row >= $box_rows} {
-        utl::error FLW 927 "East stage: lane queue $lane does not fit its box."
+dict for {lane bits} $queue_bits {
+  set stacks {}
+  foreach kind {word port} {
+    set slices [dict create]
+    foreach reg [lsort -integer -index 2 $bits] {
+      lassign $reg reg_kind bit entry inst
+      if {$reg_kind eq $kind} {
+        dict lappend slices $bit $inst
       }
     }
-    fix_at $inst $slot $y
-    set x [expr {$slot - round($queue_spacing * $width)}]
+    foreach bit [lsort -integer [dict keys $slices]] {
+      lappend stacks [dict get $slices $bit]
+    }
   }
-  set queue_west [expr {min($queue_west, $box_x0)}]
+  set height [llength [lindex $stacks 0]]
+  set control [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} \
+    [dict get $queue_control $lane]]
+  lappend stacks {*}[chunks $control $height]
+  set box_x1 [expr {$queue_east - (3 - $lane % 4) * $queue_width}]
+  set box_rows [lrange $rows_y [expr {($lane / 4) * $half}] [expr {($lane / 4) * $half + $half - 1}]]
+  set tier_width [expr {$queue_width - (1.0 + $queue_spacing) * $register_width}]
+  lassign [stack_columns $stacks $box_rows $box_x1 $tier_width $queue_spacing [expr {$box_x1 - $queue_width}]] \
+    box_west box_used
+  if {$box_used < 0} {
+    utl::error FLW 927 "East stage: lane queue $lane does not fit its box."
+  }
+  set queue_west [expr {min($queue_west, $box_x1 - $queue_width)}]
 }
 
 utl::info FLW 928 [format "East stage: edge buffers from x %.1f um, lane queues from x %.1f um to the edge." \

@@ -3,10 +3,12 @@
 # floorplan and the later stages only.
 
 # Registers of the edge buffers and lane queues placed by script (east_stage.tcl): the gap
-# after each register as a share of its width, and the width of a lane queue's box (um)
-export TOP_EDGE_SPACING  = 1.0
+# after each stack of registers as a share of a register's width
+export TOP_EDGE_SPACING  = 2.0
 export TOP_QUEUE_SPACING = 1.0
-export TOP_QUEUE_WIDTH   = 30
+
+# Room between the macro row and the lane queues' boxes (um)
+export TOP_QUEUE_CHANNEL = 6.0
 
 # The east end's registers, fixed by east_stage.tcl, fill their rows to about half, and at
 # a target of 0.45 the placer pushed the logic between them 100 um and more away (top-015).

@@ -152,3 +152,25 @@ foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
 utl::info FLW 923 "Soft blockages over $channels channels between SRAMs."
 
 source [file join [file dirname [info script]] east_stage.tcl]
+
+# Reset copies of the record columns
+# Each copy enables its column's FIFO clock gates, so it is held 10 um east of the column's
+# macro group, level with the macros' top, for global placement and set free after it with
+# the east end's registers. Left to the placer, all four moved towards the core reset
+# register at the centre of the band, column 0's copy 110 um from its gates (top-019).
+# Above the middle of the group it was still 103 um from them (top-020).
+set reset_y [dbu [expr {$::top_sram_y + $::top_sram_height + 3.0}]]
+set reset_y [lindex [lsort -integer [dict keys $::band_rows]] \
+  [lsearch -sorted -integer -bisect [lsort -integer [dict keys $::band_rows]] $reset_y]]
+foreach inst [$block getInsts] {
+  if {![regexp {^column_reset\[(\d)\]} [plain_name $inst] -> column]} {
+    continue
+  }
+  set centre [dbu [expr {[lindex $::top_group_x $column] + $::top_group_width + 10.0}]]
+  set width [[$inst getMaster] getWidth]
+  set slot [take_slot $reset_y [expr {$centre + $width}] $width [expr {$centre - [dbu 20.0]}]]
+  if {$slot eq ""} {
+    utl::error FLW 929 "No room for [plain_name $inst] above column $column's macros."
+  }
+  fix_at $inst $slot $reset_y
+}
