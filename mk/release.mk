@@ -1,38 +1,60 @@
 # Full rebuild and sign-off of both levels
-# Every step runs even when one before it fails, except where a later step
-# needs its files (the top is built on the routed tile's views). The top's
-# sign-off and the own checks run side by side at the end, since neither
-# writes what the other reads. The figures come from the sign-off reports
-# and the step logs in build/release.
+# The tile is built to its clock tree first. The top is then placed on views from that
+# database while the tile is routed and signed off. The top's clock tree waits for the
+# tile's routed views. The top's sign-off and the own checks run side by side at the end,
+# since neither writes what the other reads. A step whose files a later step needs stops
+# that later step; every other step runs even when one before it fails. Completed stages
+# are kept, so a restarted run goes on from them. The figures come from the sign-off
+# reports and the step logs in build/release.
 
 RELEASE_LOG := $(BUILD)/release
-RELEASE_STEPS := release-tile release-tile-signoff release-top release-top-signoff release-checks release-checks-bad
+RELEASE_STEPS := release-tile-cts release-tile release-tile-signoff release-top-place release-top \
+	release-top-signoff release-checks release-checks-bad release-throughput
 
 .PHONY: signoff release-summary $(RELEASE_STEPS)
 
 signoff: ## rebuild tile and top to GDS, run the full sign-off of each and every own check
 	@rm -rf $(RELEASE_LOG) && mkdir -p $(RELEASE_LOG)
 	@run() { \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$1 > $(RELEASE_LOG)/$$1.log 2>&1; then \
-	        echo "step $$1: passed"; echo $$1 > $(RELEASE_LOG)/$$1.passed; \
+	        echo "step $$1: passed, $$(( ($$(date +%s) - start) / 60 )) min"; echo $$1 > $(RELEASE_LOG)/$$1.passed; \
 	    else \
-	        echo "step $$1: FAILED"; tail -30 $(RELEASE_LOG)/$$1.log; echo $$1 > $(RELEASE_LOG)/$$1.failed; \
+	        echo "step $$1: FAILED, $$(( ($$(date +%s) - start) / 60 )) min"; tail -30 $(RELEASE_LOG)/$$1.log; \
+	        echo $$1 > $(RELEASE_LOG)/$$1.failed; \
 	    fi; }; \
-	run release-tile; \
-	run release-tile-signoff; \
-	if [ -e $(RELEASE_LOG)/release-tile.passed ]; then run release-top; \
-	else echo "step release-top: not run, the tile has no views"; echo release-top > $(RELEASE_LOG)/release-top.failed; fi; \
+	skip() { echo "step $$1: not run, $$2"; echo $$1 > $(RELEASE_LOG)/$$1.failed; }; \
+	run release-tile-cts; \
+	if [ -e $(RELEASE_LOG)/release-tile-cts.passed ]; then \
+	    { run release-tile; run release-tile-signoff; } & \
+	    run release-top-place & \
+	    wait; \
+	else \
+	    skip release-tile "the tile has no clock tree"; skip release-top-place "the tile has no clock tree"; \
+	fi; \
+	if [ -e $(RELEASE_LOG)/release-tile.passed ] && [ -e $(RELEASE_LOG)/release-top-place.passed ]; then \
+	    run release-top; \
+	else \
+	    skip release-top "the tile's views or the top's placement are missing"; \
+	fi; \
 	run release-top-signoff & \
-	{ run release-checks; run release-checks-bad; } & \
+	{ run release-checks; run release-checks-bad; run release-throughput; } & \
 	wait
 	@$(MAKE) --no-print-directory release-summary
+
+release-tile-cts:
+	$(MAKE) --no-print-directory tile-cts
 
 release-tile:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory tile-picture
 
+# Beside the top's clock tree and routing, so on three threads
 release-tile-signoff:
-	signoff run signoff/tau_tile.toml -j 8 --record
+	signoff run signoff/tau_tile.toml -j 3 --record
+
+release-top-place:
+	$(MAKE) --no-print-directory top-place
 
 release-top:
 	$(MAKE) --no-print-directory top-gds
@@ -47,6 +69,9 @@ release-checks:
 
 release-checks-bad:
 	$(MAKE) --no-print-directory checks-bad
+
+release-throughput:
+	$(MAKE) --no-print-directory throughput
 
 # Verdicts and own checks, one line each
 release-summary:

@@ -21,7 +21,7 @@ TOP_PNR_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(abspath $(TOP_PNR_BUILD)) \
 	BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TAU_DONT_USE_CELLS)' \
 	$(TOP_PNR_ORFS_ARGS)
-TOP_PNR_ORFS_LATE = $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_LATE_THREADS),$(TOP_PNR_ORFS))
+TOP_PNR_ORFS_LATE = $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_LATE_THREADS),$(TOP_PNR_ORFS)) $(TOP_LATE_TIMING)
 
 # Stage inputs
 # A stage is redone when its inputs, or an earlier stage's, change in content. The tile's
@@ -84,15 +84,23 @@ top-picture: $(TOP_PNR_FINAL_STAMP) ## PNG of the routed top in build/top
 top-signoff: top-gds ## full sign-off of the top
 	signoff run signoff/tau_top.toml -j 5
 
-# Tile timing before the routed views
-# Views written from the tile's clock tree database carry its own tree, as the routed views
-# will. The top's clock tree and repair use them until build/tile/views exists.
+# Tile timing by stage
+# The floorplan and placement time the tile by views written from its clock tree database,
+# so that the top can be placed while the tile is routed. The clock tree and every later
+# stage take the routed views. Each stage is handed its views by name, so its result does
+# not depend on which views happen to exist when it runs. The placed abstract is no timing
+# view for the top: its clock reaches the registers over one unbuffered net of 702 ps.
 TOP_TILE_MODEL := $(TOP_PNR_BUILD)/tile_model
+TOP_TILE_MODEL_STAMP := $(TOP_TILE_MODEL)/model-$(TILE_CTS_HASH)
 TILE_CTS_RESULTS := $(BUILD)/tile/results/asap7/tau_tile/base
+TOP_EARLY_TIMING = TILE_TIMING=$(abspath $(TOP_TILE_MODEL))
+TOP_LATE_TIMING  = TILE_TIMING=$(abspath $(BUILD)/tile/views)
 
 .PHONY: top-tile-model
-top-tile-model: ## tile timing views from the tile's clock tree database, for the top's tree
-	mkdir -p $(TOP_TILE_MODEL)
+top-tile-model: $(TOP_TILE_MODEL_STAMP) ## tile timing views from the tile's clock tree database, for the top's placement
+
+$(TOP_TILE_MODEL_STAMP): $(TILE_CTS_STAMP)
+	rm -rf $(TOP_TILE_MODEL) && mkdir -p $(TOP_TILE_MODEL)
 	cp $(TILE_CTS_RESULTS)/4_cts.odb $(TOP_TILE_MODEL)/tile_cts.odb
 	cp $(TILE_CTS_RESULTS)/4_cts.sdc $(TOP_TILE_MODEL)/tile_cts.sdc
 	for corner in slow fast typical; do \
@@ -104,6 +112,7 @@ top-tile-model: ## tile timing views from the tile's clock tree database, for th
 	done
 	test -s $(TOP_TILE_MODEL)/tau_tile_slow.lib
 	test -s $(TOP_TILE_MODEL)/tau_tile_fast.lib
+	touch $@
 
 # Stages
 $(TOP_PNR_SYNTH_STAMP):
@@ -112,23 +121,23 @@ $(TOP_PNR_SYNTH_STAMP):
 	cp $(TOP_PNR_RESULTS)/1_2_yosys.v $(TOP_PNR_BUILD)/synth.v
 	mkdir -p $(@D) && touch $@
 
-$(TOP_PNR_FLOORPLAN_STAMP): $(TOP_PNR_SYNTH_STAMP)
+$(TOP_PNR_FLOORPLAN_STAMP): $(TOP_PNR_SYNTH_STAMP) | $(TOP_TILE_MODEL_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/floorplan-* $(TOP_PNR_STAMPS)/place-*
-	$(TOP_PNR_ORFS) do-floorplan
+	$(TOP_PNR_ORFS) $(TOP_EARLY_TIMING) do-floorplan
 	touch $@
 
-$(TOP_PNR_PLACE_STAMP): $(TOP_PNR_FLOORPLAN_STAMP)
+$(TOP_PNR_PLACE_STAMP): $(TOP_PNR_FLOORPLAN_STAMP) | $(TOP_TILE_MODEL_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/place-*
-	$(TOP_PNR_ORFS) do-place
-	$(TOP_PNR_ORFS) run RUN_SCRIPT=$(abspath flow/top/place_report.tcl) > $(TOP_PNR_REPORTS)/place_timing.log 2>&1 \
+	$(TOP_PNR_ORFS) $(TOP_EARLY_TIMING) do-place
+	$(TOP_PNR_ORFS) $(TOP_EARLY_TIMING) run RUN_SCRIPT=$(abspath flow/top/place_report.tcl) > $(TOP_PNR_REPORTS)/place_timing.log 2>&1 \
 		|| { tail -20 $(TOP_PNR_REPORTS)/place_timing.log; exit 1; }
 	cp $(TOP_PNR_RESULTS)/3_place.odb $(TOP_PNR_BUILD)/placed.odb
 	touch $@
 
 # Each later stage starts from the database that the one before saved.
-$(TOP_PNR_CTS_STAMP): $(TOP_PNR_PLACE_STAMP)
+$(TOP_PNR_CTS_STAMP): $(TOP_PNR_PLACE_STAMP) | $(TILE_VIEWS_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/cts-* $(TOP_PNR_STAMPS)/route-* $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
-	$(TOP_PNR_ORFS) do-4_1_cts do-4_cts
+	$(TOP_PNR_ORFS) $(TOP_LATE_TIMING) do-4_1_cts do-4_cts
 	touch $@
 
 # Global route alone, to judge a change before the detailed route

@@ -1,10 +1,11 @@
 # tau_top from the clock tree to GDS
 
 # Tile timing
-# From the clock tree on, the tile is timed by views that include its own tree: the routed
-# views once they exist, until then views written from the tile's clock tree database
-# (make top-tile-model). The placed abstract has an unbuffered clock net of 702 ps and
-# registers clocked at the pin, which would put the top's repair against the wrong tile.
+# mk/top.mk hands every stage its tile views by name: views written from the tile's clock
+# tree database (make top-tile-model) up to placement, the routed views from the clock tree
+# on. The placed abstract has an unbuffered clock net of 702 ps and registers clocked at the
+# pin, which would put the top's repair against the wrong tile. The default below serves a
+# direct call of the flow.
 TILE_TIMING ?= $(patsubst %/tau_tile_slow.lib,%,$(firstword $(wildcard \
                  $(BUILD_DIR)/tile/views/tau_tile_slow.lib \
                  $(BUILD_DIR)/top/tile_model/tau_tile_slow.lib \
