@@ -7,3 +7,10 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M6 0.15
+
+# Slew margin of the repair after global route
+# The global-route estimate of a scan enable net of 109 loads came out under the limit,
+# and the extracted net read 391 ps at SS against 320 ps (tile-015). The stock repair that
+# follows this step therefore works to the margin of the clock tree stage's repair.
+set ::env(SLEW_MARGIN) $::env(TILE_SLEW_MARGIN)
+
