@@ -61,3 +61,7 @@ top-017,2026-12-21,top,global_route,7619472 and this flow,-60.8,-1416.5,8.8,2133
 tile-014,2026-12-21,tile,eco,working tree on 8f73557,13.0,0.0,6.1,,0,6761.3,,"ECO hold target 8 ps on tile-013's routed database: 920 register-input and 16 port delay cells; sign-off PASS (28), setup +13.0/+113.3/+165.5 ps and hold +10.8/+8.6/+6.1 ps at SS/TT/FF; hold buffers 6.68%; repeat runs: OpenROAD stages equal at pinned threads, Yosys buffer numbering varies; then signoff run signoff/tau_tile.toml --record in the main build at 5b626d0: SIGNOFF PASS (27 passed), setup +13.0 ps, hold +6.1 ps, 15.15 mW"
 ci-011,2026-12-21,both,ci,ed6218d,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 27.3 min (18:14 to 18:41) beside a top trial and the tile sign-off; 6 passed 0 failed
 top-018,2026-12-21,top,route,working tree on 8f73557,,,,,,,,"incremental detailed routes on top-012's routed database: DRT-1231 comes from a wire end on a first-pass worker boundary 3 nm short of the pin's only access point (net40950); 15 such nets found by a scan; with that net's wire destroyed the route ran to 62 markers by pass 5 (2 h 8 min); with top-013's 531 ECO cells and the wires of their nets and of the 15 scanned nets destroyed, all 12 passes ran without DRT-1231 to 287 markers over column 3's macro row (3 h 19 min), not timed"
+top-019,2026-12-21,top,global_route probe,working tree on f5cc4c1,-29.7,-51.3,,14797,,,,"edge buffer bits in stacks of registers (edge gap 2 widths), lane queues in boxes over column 2 and 3's macros: global route on the placed database with the clock nets out overflowed 14,797 times, at x 360 to 420 um where the boxes sat over the macros; the same queues with row-wise edge buffers gave 37,942; not taken further"
+top-020,2026-12-21,top,global_route,working tree on b486201,-68.8,-2149.7,7.7,3381,,,,"lane queues stacked by bit in boxes between column 3's macros and the edge buffers (edge gap 2, queue gap 1 widths): placement -11.4 ps, probe 1,271 overflows and band cuts 0.656; after the tree -68.8 ps, hold +7.7 ps, 3.92% hold buffers; global route 3,381 overflows at x 400 to 480 um, -129.0 ps before repair, -98.9 ps and -2.1 ns after 80 min of setup repair (worst at the tiles' scan_in), stopped; edge gap 1.5 gave 67,781 in its probe"
+top-021,2026-12-21,top,global_route,b52f5b0,-56.9,-8896.9,9.5,8204,,,,"committed flow on tile-015: placement on the tile's clock-tree views, 6 um channel before the queue boxes, band valid registers in the boxes, reset copies beside the macro groups; gate check 117 of 117; probe 2,968; after the tree -56.9 ps, hold +9.5 ps, 4.21% hold buffers, arrival 487.3 to 551.1 ps; global route 8,204 overflows at x 420 to 460 um, -116.4 ps before repair"
+throughput-001,2026-12-21,both,netlist simulation,28330ad,,,,,,,,"make throughput on the top of top-012 (RTL of 9ed834d) with tile-014: request 100%, record 100%, first fetch 25 cycles; build 255 s, runs 9 s; make throughput-bad failed on each of its six broken inputs"
