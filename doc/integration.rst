@@ -311,8 +311,10 @@ Scan
 ----
 
 The block has 17 scan chains. Chains 0 to 15 run on ``clk``, four through each
-tile column (band, lower tile and upper tile), and chain 16 runs on ``hclk``
-through the AHB-Lite slave. The ports are ``scan_in[16:0]``,
+tile column, and chain 16 runs on ``hclk`` through the AHB-Lite slave. Each of
+chains 0 to 15 enters one band flip-flop near its ``scan_in`` pin, runs
+through the lower tile's chain and the upper tile's, and ends in the column's
+other band flip-flops. The ports are ``scan_in[16:0]``,
 ``scan_out[16:0]`` and ``scan_en``. In shift mode ``scan_en`` is 1 and both
 clocks run at 100 MHz. In functional mode it must be 0.
 

@@ -636,6 +636,42 @@ repair_timing_helper -setup -max_iterations $::env(TOP_SETUP_REPAIR_MOVES)
 # the whole stage in top-008. What it placed until then stays.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_*]
 unset_dont_use $delay_cells
+
+# Ready pins first
+# A ready pin reaches its edge buffer's valid, count, pointer and credit registers over a
+# gate or two, short of hold at the fast corner. Left to the resizer, the delay went onto
+# the ready input ahead of its whole fanout, so the 64 head multiplexers took it too: a
+# 158 ps HB4 cost fetch_ready's setup 50 ps (top-021). Each register that a ready reaches
+# short of the hold margin therefore gets a delay cell at its own data pin, the shortest
+# that brings its hold to the margin, or the longest that keeps its setup.
+set ready_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set ready_fixes 0
+foreach pin [get_fanout -from [get_ports {fetch_ready[*] rec_ready[*]}] -endpoints_only] {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "INF" || $hold >= $::env(HOLD_SLACK_MARGIN)} {
+    continue
+  }
+
+  # insert_buffer appends a number to the name, so the cell counts as a hold buffer.
+  set buffer [insert_buffer -buffer_cell [lindex $ready_cells 0] -load_pins [list [get_full_name $pin]] \
+    -buffer_name hold -net_name hold_net]
+  set inst [$block findInst [get_full_name $buffer]]
+  set chosen [lindex $ready_cells 0]
+  foreach cell $ready_cells {
+    $inst swapMaster [$db findMaster $cell]
+    if {[get_property $pin slack_max] < 0} {
+      break
+    }
+    set chosen $cell
+    if {[get_property $pin slack_min] >= $::env(HOLD_SLACK_MARGIN)} {
+      break
+    }
+  }
+  $inst swapMaster [$db findMaster $chosen]
+  incr ready_fixes
+}
+utl::info FLW 953 "$ready_fixes delay cells at registers behind the ready pins."
+
 if {[catch {repair_timing_helper -hold} message]} {
   utl::warn FLW 945 "Hold repair stopped: $message"
 }

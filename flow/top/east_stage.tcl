@@ -233,14 +233,12 @@ if {$rows_taken < 0} {
 # register and its entries stand one above the other, like an edge buffer's, and the
 # queue's control registers and reset copy follow in stacks of the same height, with the
 # lane's band valid register, which the queue's entry gates take their enables from. Left
-# to the placer, that register stood up to 126 um from the gates (top-020). The boxes
-# keep TOP_QUEUE_CHANNEL clear east of the macro row for column 3's macro pins and quad 3's
-# request registers, where global route overflowed with the boxes next to the macros
-# (top-020).
+# to the placer, that register stood up to 126 um from the gates (top-020). A channel of
+# 6 um between the macro row and the boxes took the overflow off the macros' edge but
+# into the narrower boxes, 2,968 overflows against 449 without it (top-021, top-022).
 set queue_spacing $::env(TOP_QUEUE_SPACING)
 set queue_east [expr {$edge_west - [dbu 2.0]}]
-set queue_west_limit [dbu [expr {$::top_east_x + $::env(TOP_QUEUE_CHANNEL)}]]
-set queue_width [expr {($queue_east - $queue_west_limit) / 4}]
+set queue_width [expr {($queue_east - [dbu $::top_east_x]) / 4}]
 
 set half [expr {[llength $rows_y] / 2}]
 set queue_west $queue_east

@@ -7,9 +7,6 @@
 export TOP_EDGE_SPACING  = 2.0
 export TOP_QUEUE_SPACING = 1.0
 
-# Room between the macro row and the lane queues' boxes (um)
-export TOP_QUEUE_CHANNEL = 6.0
-
 # The east end's registers, fixed by east_stage.tcl, fill their rows to about half, and at
 # a target of 0.45 the placer pushed the logic between them 100 um and more away (top-015).
 export PLACE_DENSITY = 0.62

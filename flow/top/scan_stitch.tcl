@@ -224,12 +224,36 @@ for {set column 0} {$column < 4} {incr column} {
     set last [expr {($strip + 1) * $size / 4 - 1}]
     set order [safe_end [serpentine [lrange $flops $first $last] 1] $no_end_pattern]
 
+    # Head flop
+    # In functional mode the port's budget and the tile's setup at its scan_in pin left no
+    # time for the wire between them (-74 ps, top-021). Each chain therefore enters the band
+    # flop of its strip that is nearest to its scan_in pin, and goes on from that flop into
+    # the tile, which then has a whole cycle from a register.
+    set in_term [$block findBTerm "scan_in\[$index\]"]
+    lassign [pin_center [[lindex [$in_term getBPins] 0] getBBox] $dbu] port_x port_y
+    set head_index 0
+    set head_distance 1e18
+    for {set position 0} {$position < [llength $order] - 1} {incr position} {
+      lassign [pin_center [[lindex $order $position] getBBox] $dbu] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$distance < $head_distance} {
+        set head_index $position
+        set head_distance $distance
+      }
+    }
+    set head [lindex $order $head_index]
+    set order [lreplace $order $head_index $head_index]
+    set tile_in [$tile findITerm "scan_in\[$k\]"]
+    set port_net [$tile_in getNet]
+    $tile_in disconnect
+    $tile_in connect [link [list $head] $port_net]
+
     set previous [odb::dbNet_create $block "scan_column_${column}_$k"]
     $outlet connect $previous
     lappend tie_drivers {*}[drive_port $index [link $order $previous] $buffer_master $buffer_in $buffer_out]
 
-    set length [expr {2 * [lindex $tile_chains $k] + [llength $order]}]
-    lappend chains [list $index clk $length [list [$tile getName] u_tile_upper_$column $k] $order]
+    set length [expr {1 + 2 * [lindex $tile_chains $k] + [llength $order]}]
+    lappend chains [list $index clk $length [list [$tile getName] u_tile_upper_$column $k] $order $head]
   }
 }
 
@@ -307,8 +331,12 @@ foreach chain [lsort -integer -index 0 $chains] {
     $index $index $length [expr {$length % 2 ? "odd" : "even"}]]
 }
 foreach chain [lsort -integer -index 0 $chains] {
-  lassign $chain index clock length tiles order
+  lassign $chain index clock length tiles order head
   set position 0
+  if {$head ne ""} {
+    puts $record "flop $index $position [$head getName]"
+    incr position
+  }
   if {[llength $tiles]} {
     lassign $tiles lower upper k
     puts $record "tile $index $position $lower $k [lindex $tile_chains $k]"
@@ -323,7 +351,7 @@ foreach chain [lsort -integer -index 0 $chains] {
 }
 close $record
 
-set band [lmap chain [lsort -integer -index 0 $chains] {llength [lindex $chain 4]}]
+set band [lmap chain [lsort -integer -index 0 $chains] {expr {[llength [lindex $chain 4]] + ([lindex $chain 5] ne "")}}]
 utl::info FLW 951 "Scan stitch: 17 chains with $band band flops, $removed cells without loads removed."
 
 # The east end's registers were fixed for global placement only

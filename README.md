@@ -11,18 +11,20 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 128x64 SRAM macros.
 
 **Status.** The tile is signed off: `signoff run signoff/tau_tile.toml` gives
-SIGNOFF PASS on the routed tile, whose ECO now keeps 6.1 ps of hold at FF
-(tile-014). The block is **not signed off**. Its last full sign-off
-(release-003, on the routed top of top-012) read SIGNOFF FAIL, mostly on
-setup paths from the east ports' readies to logic far from their pins. The
-top's east side and floorplan were then redesigned (rtl-002, top-014 to
-top-017): edge buffers with credits beside the east pins, register-to-register
-band transport, a macro-free east end with its registers placed by script,
-and repair at global route. The revised top has its clock tree (setup
--60.8 ps on placement parasitics, top-017), but its global route overflows at
-the east end, so it has not been routed in detail. Every open item is in
-`signoff/pending` with its best figure and cause. The figures below come from the code of
-commit `74f06ed`, and each names its run.
+SIGNOFF PASS on the routed tile of tile-014. Since then every thread count of
+the flow is pinned, Yosys included, so that a rebuild repeats. The first
+rebuild on the pinned flow (tile-015) failed sign-off on slew at one scan
+enable net, and the repair after global route now works to a 20% slew
+margin. The block is **not signed off**. Its last full sign-off (release-003,
+on top-012) read SIGNOFF FAIL. The top's east side was then redesigned
+(rtl-002), and the east end's registers are now placed as stacks, one per
+bit (top-019 to top-021). That took global route from 213,393 overflows
+(top-017) to 3,381 (top-020), and every clock gate now meets its reach rules
+(top-021). The revised top is still not routed in detail, because global
+route still overflows in the lane queues' boxes and setup misses by more than
+5% on its parasitics. Every open item is in `signoff/pending` with its best
+figure and cause. Each figure below names its run, and `runs/runs.csv` gives
+the commit of each run.
 
 ![Routed block of top-012, before the east side's revision](runs/top-012-routed.png)
 
@@ -46,35 +48,44 @@ rest on the macros' typical-only model, so they are estimates.
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 57.4% | tile-014 |
 | tile static IR drop, power | at most 1.5%, measured | 0.37%, 15.16 mW | tile-014 |
 | tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.68% | tile-013, tile-014 |
-| block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-017 |
-| top setup WNS / TNS, slow | 0 | -23.8 / -37.6 ps at placement, -60.8 ps / -1.4 ns after the tree | top-017 |
-| top global route overflow | 0 | 213,393, at the east end | top-017 |
-| top clock gates within 50 um, enables within 100 um | all | 104 of 117 | top-017 |
+| block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
+| top setup WNS / TNS, slow | 0 | -11.0 / -21.9 ps at placement, -56.9 ps / -8.9 ns after the tree | top-021 |
+| top global route overflow | 0 | 8,204 in the lane queues' boxes (3,381 without the channel before them) | top-021 (top-020) |
+| band, worst vertical cut at global route | at most 70% of free tracks | 63.4% (route without the clock nets) | top-021 |
+| top clock gates within 50 um, enables within 100 um | all | 117 of 117 | top-021 |
 | top's own cells, synthesized | at most 123,000 without buffers and ties | 78,091 with them | rtl-002 |
 | block sign-off, last full run | SIGNOFF PASS | FAIL: setup -309 ps SS, hold -49 ps FF, 66 routing markers, 10 shorts | release-003 (top-012) |
 | flat clock, all registers, slow | skew 100 ps, at most 595 ps | 179.4 ps, 652.9 ps | checks-008 (top-012) |
+| throughput on final netlists: request, record, first fetch | 100%, 100%, at most 28 cycles | 100%, 100%, 25 on top-012's netlist (RTL before rtl-002) | throughput-001 |
 
 ## Open items
 
-- The revised top must be routed. The east end holds the lane queues and the
-  edge buffers, about 8,000 um2 of cells in 172 x 88 um. In top-016 its
-  bins read up to 118% and global route overflowed 442,997 times there and
-  over the lower tiles of columns 2 and 3. top-017 brought the bins down to
-  88% at most and the overflows to 213,393, still far from zero. The east
-  end needs more room, or fewer registers.
+- The revised top must be routed. With the east end's registers in stacks
+  the edge buffers route freely, but the lane queues' boxes between column 3's
+  macros and the edge buffers do not: at x 450 um the route asks about 4%
+  more horizontal tracks than the router has (top-021). Besides the queues'
+  own wiring, that cut carries the record lanes of all four columns, the
+  fetch lanes of columns 0 to 2 and the request data that the feeder gathers
+  at the centre of the band and sends back to column 3.
+- Setup after the tree misses by 56.9 ps. The worst paths enter the lower
+  tiles' scan_in pins straight from the ports, and the hold repair put a
+  158 ps delay on each fetch ready input ahead of its whole fanout (top-021).
+  The scan chains now enter a band flop first and the ready pins' registers
+  get their own delay cells, but neither change has been through the flow
+  to global route yet.
+- The setup repair on global-route parasitics ran for 80 minutes without
+  finishing (top-020), which `make signoff` cannot afford.
 - Setup, hold, slew, clock slew, port skew, routing markers, DRC, LVS and the
-  flat clock and timing of the block are all open until then. Their last
-  figures (top-012, release-003) are in `signoff/pending`.
-- 13 clock gates in top-017 take their enable from registers 102 to 128 um
-  away (four lane queue entries from their band register, column 0's record
-  gates from its reset copy).
+  flat clock and timing of the block stay open until the top is routed.
+  Their last figures (top-012, release-003) are in `signoff/pending`.
 - An incremental detailed route on the routed top stops with DRT-1231 in this
   installation (top-013), so the block has no post-route ECO stage.
-- Yosys runs with an unpinned thread count, and a rebuild numbers its
-  pass-through buffers differently, which moves placement by up to 0.2% of
-  wire length (tile-014).
-- `make signoff` has not run from an empty build folder as one command
-  (release-003 ran it on cached stages in 2 h 15 min).
+- `make signoff` has not run from an empty build folder as one command. It
+  now places the top while the tile is routed, but its length is not known
+  until the top routes.
+- The tile's ECO looks up slew violators by the names that the timing report
+  prints, which escaped instance names do not match, so its slew swaps never
+  fire (tile-015).
 
 ## Tools
 
@@ -90,11 +101,12 @@ with pytest. Only the ASAP7 kit of the flow is used.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model tests, lock, signoff's function checks of both levels and the top's mutants, the four-state run, the tile to placement with early sign-off, and the top's synthesis with early sign-off |
-| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input |
+| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of tile and block, each read back |
 | `make bench`, `make cases` | the top-level testbench's runs, and its vectors from the reference model |
 | `make tile-views`, `make top-gds`, `make top-global-route` | a level to GDS, or the top to global route, from the stage whose inputs changed |
 | `make checks`, `make checks-bad` | the own checks beside sign-off, and each on its broken input |
+| `make throughput`, `make throughput-bad` | the workload and latency runs on the final netlists of top and tiles, and the check on its broken inputs |
 | `make help` | every target |
 
 CI runs `.ci/run`, which installs make, rsync, gzip and pytest and then calls
