@@ -49,10 +49,10 @@ rest on the macros' typical-only model, so they are estimates.
 | tile static IR drop, power | at most 1.5%, measured | 0.37%, 15.16 mW | tile-014 |
 | tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.68% | tile-013, tile-014 |
 | block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
-| top setup WNS / TNS, slow | 0 | -11.0 / -21.9 ps at placement, -56.9 ps / -8.9 ns after the tree | top-021 |
-| top global route overflow | 0 | 8,204 in the lane queues' boxes (3,381 without the channel before them) | top-021 (top-020) |
-| band, worst vertical cut at global route | at most 70% of free tracks | 63.4% (route without the clock nets) | top-021 |
-| top clock gates within 50 um, enables within 100 um | all | 117 of 117 | top-021 |
+| top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps at placement, -5.7 / -6.7 ps after the tree | top-022 |
+| top global route overflow | 0 | 3,381 after the tree (top-020); 449 on the placed top without the clock nets (top-022) | top-020, top-022 |
+| band, worst vertical cut at global route | at most 70% of free tracks | 60.5% (route without the clock nets) | top-022 |
+| top clock gates within 50 um, enables within 100 um | all | 117 of 117 (116 without the channel, one span 50.8 um) | top-021, top-022 |
 | top's own cells, synthesized | at most 123,000 without buffers and ties | 78,091 with them | rtl-002 |
 | block sign-off, last full run | SIGNOFF PASS | FAIL: setup -309 ps SS, hold -49 ps FF, 66 routing markers, 10 shorts | release-003 (top-012) |
 | flat clock, all registers, slow | skew 100 ps, at most 595 ps | 179.4 ps, 652.9 ps | checks-008 (top-012) |
@@ -62,17 +62,22 @@ rest on the macros' typical-only model, so they are estimates.
 
 - The revised top must be routed. With the east end's registers in stacks
   the edge buffers route freely, but the lane queues' boxes between column 3's
-  macros and the edge buffers do not: at x 450 um the route asks about 4%
-  more horizontal tracks than the router has (top-021). Besides the queues'
-  own wiring, that cut carries the record lanes of all four columns, the
-  fetch lanes of columns 0 to 2 and the request data that the feeder gathers
-  at the centre of the band and sends back to column 3.
-- Setup after the tree misses by 56.9 ps. The worst paths enter the lower
-  tiles' scan_in pins straight from the ports, and the hold repair put a
-  158 ps delay on each fetch ready input ahead of its whole fanout (top-021).
-  The scan chains now enter a band flop first and the ready pins' registers
-  get their own delay cells, but neither change has been through the flow
-  to global route yet.
+  macros and the edge buffers are tight. With the boxes against the macro row
+  a route of the placed top, clock nets left out, still overflowed 449 times
+  at x 400 to 420 um (top-022), and the same floorplan without the band valid
+  registers in the boxes overflowed 3,381 times after its tree (top-020).
+  The cut there carries the record lanes of all four columns, the fetch
+  lanes of columns 0 to 2 and the request data that the feeder gathers at the
+  centre of the band and sends back to column 3, besides the queues' own
+  wiring.
+- Setup after the tree read -56.9 ps in top-021, worst on the core chains'
+  entry into the lower tiles' scan_in pins and on the fetch ready inputs,
+  where the hold repair had put a 158 ps delay ahead of the whole fanout.
+  With the chains entering a band flop first and the ready pins' registers
+  given delay cells of their own, the tree read -5.7 ps (top-022). That run
+  kept the channel before the queue boxes, so the committed flow, which has
+  neither the channel nor its overflow, has not been run past placement with
+  these two changes.
 - The setup repair on global-route parasitics ran for 80 minutes without
   finishing (top-020), which `make signoff` cannot afford.
 - Setup, hold, slew, clock slew, port skew, routing markers, DRC, LVS and the
