@@ -14,3 +14,10 @@ top-band-cuts: ## demand against free tracks and router capacity across vertical
 
 top-gate-check: ## register span and enable sources of every clock gate in the placed top
 	GATES_ODB=$(BAND_PLACED_ODB) openroad -no_splash -no_init -exit -threads 1 scripts/check_gates.tcl
+
+.PHONY: top-band-picture
+top-band-picture: ## PNG of the placed band's east half, registers coloured by owner, in build/band
+	mkdir -p $(BAND_BUILD)
+	PICTURE_ODB=$(BAND_PLACED_ODB) PICTURE_CELLS=$(BAND_BUILD)/east_cells.txt \
+		openroad -no_splash -no_init -exit -threads 1 scripts/band_picture.tcl
+	$(PYTHON) scripts/band_picture.py $(BAND_BUILD)/east_cells.txt $(BAND_BUILD)/east_end.png

@@ -59,3 +59,10 @@ chain is one flop longer, which the shift simulation reads from that file.
 The shift simulation itself has not run on these chains, because it needs the
 final netlist. This placement kept the 6 um channel, so its global route
 still overflows as top-021's did, and the run was not taken past the tree.
+
+The placed east half of the band without the channel, written by
+``make top-band-picture`` from its placed database: edge buffer registers red
+(records) and orange (fetches), lane queue registers blue, record column
+registers magenta, other registers green, buffers cyan, other logic grey.
+
+.. image:: top-022-east-placed.png
