@@ -66,3 +66,4 @@ top-020,2026-12-21,top,global_route,working tree on b486201,-68.8,-2149.7,7.7,33
 top-021,2026-12-21,top,global_route,b52f5b0,-56.9,-8896.9,9.5,8204,,,,"committed flow on tile-015: placement on the tile's clock-tree views, 6 um channel before the queue boxes, band valid registers in the boxes, reset copies beside the macro groups; gate check 117 of 117; probe 2,968; after the tree -56.9 ps, hold +9.5 ps, 4.21% hold buffers, arrival 487.3 to 551.1 ps; global route 8,204 overflows at x 420 to 460 um, -116.4 ps before repair"
 throughput-001,2026-12-21,both,netlist simulation,28330ad,,,,,,,,"make throughput on the top of top-012 (RTL of 9ed834d) with tile-014: request 100%, record 100%, first fetch 25 cycles; build 255 s, runs 9 s; make throughput-bad failed on each of its six broken inputs"
 top-022,2026-12-22,top,cts,working tree on ab2ab77,-5.7,-6.7,8.9,3048,,,,"two placements on top-021's synthesis: boxes against the macro row (no channel) gave a probe of 449 overflows, band cut 0.605, one gate 0.8 um over its span; with the 6 um channel, the scan chains entering a band flop before the tiles and 30 delay cells behind the ready pins, placement read 0.0 ps and the tree -5.7 ps and -6.7 ps TNS, hold +8.9 ps, 4.20% hold buffers (probe 3,048)"
+ci-012,2026-12-21,both,ci,ab2ab77,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 29.7 min (23:58 to 00:28) beside top trials and a tile route; 6 passed 0 failed
