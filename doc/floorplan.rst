@@ -95,7 +95,9 @@ and the placer the logic between them:
   buffers, four across and two high, the lower row's lanes in the south half
   of the band and the upper row's in the north half. Within a box each bit's
   output register and its entries form one stack, like an edge buffer's, and
-  the queue's control registers and its reset copy follow.
+  the queue's control registers, its reset copy and the lane's band valid
+  register follow. The band valid register is the source of the entry gates'
+  enables, so it belongs with them.
 
 When each edge buffer bit's registers stood in one row instead (top-017), the
 wires from the entries to the head multiplexers ran along the rows, and global
@@ -103,9 +105,16 @@ route overflowed 213,393 times at the east end. Stacked, the same edge buffers
 left no overflow near the pins (top-019).
 
 The registers are fixed during global placement and free afterwards. Each
-stack is followed by a gap of 1.5 register widths for the logic that feeds
-it. The placer's target density is 0.62, since at 0.45 it pushed that logic
-100 um and more away from the fixed registers (top-015).
+edge buffer stack is followed by a gap of two register widths, and each lane
+queue stack by one, for the logic that feeds it. With gaps of 1.5 widths the
+edge buffers' west side overflowed 67,781 times (top-020). The placer's target
+density is 0.62, since at 0.45 it pushed that logic 100 um and more away from
+the fixed registers (top-015).
+
+Each record column's reset copy, which enables the column's FIFO clock gates,
+is held 10 um east of the column's macro group during global placement for
+the same reason. Left free, all four copies moved to the core reset register
+at the centre of the band.
 
 Over a tile the top has only M7, which is vertical, so nothing can turn east
 above the tiles. Every east pin sits on the band's own edge for that reason.
