@@ -51,10 +51,28 @@ driven by a BUFx6f over 14 x 16 um) and of a few neighbouring nets. The
 repair after global route had found nothing to fix on that net (``repair_design``
 repaired 0 of 46,792 nets), while the ECO stage, on extracted wires, read
 391 ps. The clock tree stage repairs slew to a 20% margin, but the stock
-repair after global route ran without one. It now works to the same margin
-(``route_layers.tcl`` sets ``SLEW_MARGIN``), and the tile was rebuilt again
-from global route (tile-015b below).
+repair after global route ran without one.
 
-The ECO stage's own slew pass swapped no driver, because it looks the pins up
-by the names that the timing report prints, and an escaped instance name does
-not match them. That pass is left as it is and is listed as a weakness.
+Second rebuild from global route
+--------------------------------
+
+With the repair after global route working to the same 20% margin
+(``route_layers.tcl`` sets ``SLEW_MARGIN``), the tile was built again from
+global route. The repair now found three slew violations and buffered two
+nets, neither of them the scan enable net, and detailed routing ended with no
+violations after 86.8 minutes. The ECO stage then read the same pins worse
+than before::
+
+    lod.rho2_value[29]$_DFF_P_/SE         320.00  444.72 -124.72 (VIOLATED)
+
+So the global-route estimate of this net is not just short by a margin. It
+misses by 70% or more, while the flow's SDC already lifts the case analysis
+on ``scan_en`` so that repair sees the net. The cause is not found yet. The
+next step is to compare the net's routed length, vias and coupling with its
+estimate, and to give the repair a fanout limit for such nets. The margin
+stays in the flow, since it costs two buffers.
+
+The ECO stage's own slew pass swapped no driver in either build, because it
+looks the pins up by the names that the timing report prints, and an escaped
+instance name does not match them. That pass is left as it is and is listed as
+a weakness.

@@ -12,10 +12,11 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 
 **Status.** The tile is signed off: `signoff run signoff/tau_tile.toml` gives
 SIGNOFF PASS on the routed tile of tile-014. Since then every thread count of
-the flow is pinned, Yosys included, so that a rebuild repeats. The first
-rebuild on the pinned flow (tile-015) failed sign-off on slew at one scan
-enable net, and the repair after global route now works to a 20% slew
-margin. The block is **not signed off**. Its last full sign-off (release-003,
+the flow is pinned, Yosys included, so that a rebuild repeats. A rebuild on
+the pinned flow (tile-015) fails sign-off on slew at one scan enable net, 391
+to 445 ps against 320 ps, because the global-route estimate of that net falls
+far short of its routed wire. The tile of record stays tile-014 until that is
+fixed. The block is **not signed off**. Its last full sign-off (release-003,
 on top-012) read SIGNOFF FAIL. The top's east side was then redesigned
 (rtl-002), and the east end's registers are now placed as stacks, one per
 bit (top-019 to top-021). That took global route from 213,393 overflows
@@ -88,6 +89,9 @@ rest on the macros' typical-only model, so they are estimates.
 - `make signoff` has not run from an empty build folder as one command. It
   now places the top while the tile is routed, but its length is not known
   until the top routes.
+- A rebuild of the tile on the pinned flow fails slew at one scan enable net
+  of 109 loads (tile-015): the repair after global route sees it under the
+  limit even at a 20% margin, and the routed net reads 391 to 445 ps.
 - The tile's ECO looks up slew violators by the names that the timing report
   prints, which escaped instance names do not match, so its slew swaps never
   fire (tile-015).
