@@ -22,8 +22,8 @@ on top-012) read SIGNOFF FAIL. The top's east side was then redesigned
 bit (top-019 to top-021). That took global route from 213,393 overflows
 (top-017) to 3,381 (top-020), and every clock gate now meets its reach rules
 (top-021). The revised top is still not routed in detail, because global
-route still overflows in the lane queues' boxes and setup misses by more than
-5% on its parasitics. Every open item is in `signoff/pending` with its best
+route still overflows between column 3's macros and the lane queues' boxes,
+and setup missed by more than 5% on its parasitics (top-021). Every open item is in `signoff/pending` with its best
 figure and cause. Each figure below names its run, and `runs/runs.csv` gives
 the commit of each run.
 
@@ -77,8 +77,8 @@ rest on the macros' typical-only model, so they are estimates.
   With the chains entering a band flop first and the ready pins' registers
   given delay cells of their own, the tree read -5.7 ps (top-022). That run
   kept the channel before the queue boxes, so the committed flow, which has
-  neither the channel nor its overflow, has not been run past placement with
-  these two changes.
+  both changes and no channel, has not yet been through the tree and global
+  route.
 - The setup repair on global-route parasitics ran for 80 minutes without
   finishing (top-020), which `make signoff` cannot afford.
 - Setup, hold, slew, clock slew, port skew, routing markers, DRC, LVS and the
