@@ -28,7 +28,9 @@ clock gates failing                 15          0           1
 The overflow that is left, 449, lies at x 400 to 420 um over the whole band
 height, with at most 67 in a bin of 20 x 10 um. The one gate that fails is
 column 2's FIFO hold gate, whose 103 registers spread over 50.8 um, 0.8 um
-beyond the span rule. The channel is taken out of the flow again.
+beyond the span rule. With 20 extra iterations instead of five, the same
+probe ended at 227 overflows, so the router is still reducing them there. The
+channel is taken out of the flow again.
 
 Scan head flops and ready delay cells
 -------------------------------------
