@@ -67,3 +67,4 @@ top-021,2026-12-21,top,global_route,b52f5b0,-56.9,-8896.9,9.5,8204,,,,"committed
 throughput-001,2026-12-21,both,netlist simulation,28330ad,,,,,,,,"make throughput on the top of top-012 (RTL of 9ed834d) with tile-014: request 100%, record 100%, first fetch 25 cycles; build 255 s, runs 9 s; make throughput-bad failed on each of its six broken inputs"
 top-022,2026-12-22,top,cts,working tree on ab2ab77,-5.7,-6.7,8.9,3048,,,,"two placements on top-021's synthesis: boxes against the macro row (no channel) gave a probe of 449 overflows, band cut 0.605, one gate 0.8 um over its span; with the 6 um channel, the scan chains entering a band flop before the tiles and 30 delay cells behind the ready pins, placement read 0.0 ps and the tree -5.7 ps and -6.7 ps TNS, hold +8.9 ps, 4.20% hold buffers (probe 3,048)"
 ci-012,2026-12-21,both,ci,ab2ab77,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 29.7 min (23:58 to 00:28) beside top trials and a tile route; 6 passed 0 failed
+top-023,2026-12-22,top,place,869267c,0.0,0.0,,477,,,,"committed flow (no channel, scan head flops, ready delay cells) on top-021's synthesis: placement 0.0 ps; probe 477 overflows, band cut 0.602; one gate with a span of 50.8 um; clock tree waits for tile-015's second build"

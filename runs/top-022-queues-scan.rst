@@ -68,3 +68,13 @@ The placed east half of the band without the channel, written by
 registers magenta, other registers green, buffers cyan, other logic grey.
 
 .. image:: top-022-east-placed.png
+
+The committed flow
+------------------
+
+The scripts of commit 869267c, with neither the channel nor the old scan
+chain entry, were placed as top-023 on the same synthesis and tile views:
+setup 0.0 ps and TNS 0.0 at placement, a probe route of 477 overflows, the worst
+band cut at 0.602 of its free tracks, and the same single gate 0.8 um over its
+span. Its clock tree waits for the second tile build's routed views, so it
+ran past the end of this record.
