@@ -68,3 +68,4 @@ throughput-001,2026-12-21,both,netlist simulation,28330ad,,,,,,,,"make throughpu
 top-022,2026-12-22,top,cts,working tree on ab2ab77,-5.7,-6.7,8.9,3048,,,,"two placements on top-021's synthesis: boxes against the macro row (no channel) gave a probe of 449 overflows, band cut 0.605, one gate 0.8 um over its span; with the 6 um channel, the scan chains entering a band flop before the tiles and 30 delay cells behind the ready pins, placement read 0.0 ps and the tree -5.7 ps and -6.7 ps TNS, hold +8.9 ps, 4.20% hold buffers (probe 3,048)"
 ci-012,2026-12-21,both,ci,ab2ab77,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 29.7 min (23:58 to 00:28) beside top trials and a tile route; 6 passed 0 failed
 top-023,2026-12-22,top,place,869267c,0.0,0.0,,477,,,,"committed flow (no channel, scan head flops, ready delay cells) on top-021's synthesis: placement 0.0 ps; probe 477 overflows, band cut 0.602; one gate with a span of 50.8 um; clock tree waits for tile-015's second build"
+tile-015,2026-12-22,tile,final,b486201 and b52f5b0,10.8,0.0,6.8,,0,6811.1,48166,"rebuild from an empty folder with every thread count pinned (Yosys on one thread): sign-off FAIL on slew only, 86 scan enable pins at SS up to 391.5 ps (setup +10.8 ps, hold +6.8 ps at FF, 26 checks passed); again from global route with a 20% slew margin on the repair: FAIL on slew, 89 pins at SS up to 445.2 ps, slack passed; tile of record stays tile-014"

@@ -65,7 +65,17 @@ than before::
 
     lod.rho2_value[29]$_DFF_P_/SE         320.00  444.72 -124.72 (VIOLATED)
 
-So the global-route estimate of this net is not just short by a margin. It
+Sign-off of this build (``signoff run signoff/tau_tile.toml -j 10``, in the
+trial's own folder) failed on slew alone again, with every other check that
+had reported by then passing, slack included::
+
+    fail slew/func/SS: 89 pins over; worst lod.rho2_value[29]$_DFF_P_/SE 0.4452 ns (at most 0.32)
+    fail slew/func/TT: 70 pins over; worst lod.rho2_value[29]$_DFF_P_/SE 0.4022 ns (at most 0.32)
+    fail slew/func/FF: 68 pins over; worst lod.rho2_value[29]$_DFF_P_/SE 0.3996 ns (at most 0.32)
+
+The slew hardly changes from SS to FF, so it comes from the wire rather than
+from the driver. The global-route estimate of this net is not just short by a
+margin. It
 misses by 70% or more, while the flow's SDC already lifts the case analysis
 on ``scan_en`` so that repair sees the net. The cause is not found yet. The
 next step is to compare the net's routed length, vias and coupling with its
