@@ -79,8 +79,13 @@ foreach line [split [read $stream] "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         continue
     }
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    # The report prints the timer's pin names, which the database reads differently.
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 965 "Slew report pin $pin_name not found."
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL"} {
         continue
     }
     set driver [driver_of [$iterm getNet]]

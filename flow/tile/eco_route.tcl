@@ -35,6 +35,29 @@ proc eco_insert {cell load_pin name} {
     utl::info FLW 981 "[$inst getName] ($cell) in front of $load_pin."
     incr ::inserted
 }
+# A buffer for a group of loads of a wide net, placed at the group's centre
+proc eco_split {cell load_pins name} {
+    set pins [get_pins $load_pins]
+    if {[llength $pins] != [llength $load_pins]} {
+        utl::error FLW 985 "ECO split $name: [llength $pins] of [llength $load_pins] load pins found."
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    lappend ::touched [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set sta_inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name \
+        -net_name ${name}_net]
+    set inst [$::block findInst [get_full_name $sta_inst]]
+    $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    lappend ::touched [[$inst findITerm Y] getNet]
+    utl::info FLW 986 "[$inst getName] ($cell) in front of [llength $pins] loads."
+    incr ::inserted
+}
+
 source $::env(RESULTS_DIR)/5_route_eco_cells.tcl
 utl::info FLW 982 "$inserted cells inserted."
 

@@ -39,6 +39,87 @@ proc driver_of {net} {
     return "NULL"
 }
 
+# Wide nets over the slew target
+# A scan enable net of 109 loads on one BUFx6f read 216 ps at its driver and
+# 445 ps at the far loads once routed, against an estimate under 256 ps at
+# global route (tile-015). Its pins load it with 87 to 115 fF against 13 fF of
+# wire, so the slew builds up in the wire's resistance.
+# Its loads over the target are split into groups of at most
+# TILE_ECO_SLEW_LOADS by halving the longer side of their box, and each group
+# gets a buffer of its own at the group's centre.
+proc load_box {loads} {
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [[lindex $load 1] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Each load is its pin name and database pin.
+proc load_groups {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    lassign [load_box $loads] x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set keyed {}
+    foreach load $loads {
+        lappend keyed [list [lindex [[lindex $load 1] getAvgXY] $axis] $load]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $entry 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [load_groups [lrange $sorted $half end] $size]]
+}
+
+# The session's limit drops to the target here, so the report lists the
+# pins over the target.
+set_max_transition $::env(TILE_ECO_SLEW_TARGET) [current_design]
+set report $::env(RESULTS_DIR)/5_route_plan_slew.rpt
+report_check_types -max_slew -violators > $report
+set stream [open $report]
+set lines [split [read $stream] "\n"]
+close $stream
+set slew_loads [dict create]
+foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 979 "Slew report pin $pin_name not found."
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        dict lappend slew_loads [$net getName] [list $pin_name $iterm]
+    }
+}
+set slew_buffer $::env(TILE_ECO_SLEW_BUFFER)
+set count 0
+foreach net_name [lsort [dict keys $slew_loads]] {
+    foreach group [load_groups [dict get $slew_loads $net_name] $::env(TILE_ECO_SLEW_LOADS)] {
+        set pins {}
+        foreach load $group {
+            lappend pins [lindex $load 0]
+        }
+        set name slew_eco_$count
+        insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins $pins] -buffer_name $name \
+            -net_name ${name}_net
+        puts $plan [list eco_split $slew_buffer $pins $name]
+        incr count
+    }
+    utl::info FLW 977 "$net_name: [llength [dict get $slew_loads $net_name]] loads over the slew target."
+}
+utl::info FLW 978 "$count buffers planned on wide nets."
+
 # Delay cells for hold
 # A delay cell goes in front of the load pin. The candidates run from the
 # shortest delay up; the first that brings the endpoint's hold to the given
