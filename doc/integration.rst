@@ -75,12 +75,15 @@ Before it finishes, ``make handoff`` reads every view back with OpenROAD,
 OpenSTA and KLayout and fails on any check that fails or does not finish.
 ``readback.txt`` records what each check read and which files no check read
 (the shift-mode SDC files and the pin tables). The timing sessions compare the
-worst slack with the flow's final report. In the run of ``make handoff`` on
-the layouts of tile-013 and top-012 they gave the following.
+worst slack with the flow's final report. The run of ``make handoff`` on
+the layouts of tile-013 and top-012 gave the rows of those runs, and the
+tile's part of it on the layout of tile-016 gave that run's rows.
 
 ==============  ===========  =========  =========  ==========
 level           slack        read-back  flow       difference
 ==============  ===========  =========  =========  ==========
+tile-016        setup, slow  10.3 ps    10.3 ps    0.0 ps
+tile-016        hold, fast   6.6 ps     6.1 ps     +0.5 ps
 tile-013        setup, slow  11.5 ps    9.7 ps     +1.8 ps
 tile-013        hold, fast   1.4 ps     1.4 ps     0.0 ps
 top-012         setup, slow  -308.8 ps  -316.4 ps  +7.6 ps
@@ -186,11 +189,11 @@ parent's grid must hold the block's M7 pins at nominal.
 ============  =====================  =====  =====  =====================
 level         fed at                 VDD    VSS    run
 ============  =====================  =====  =====  =====================
-tile          its M6 pins            0.34%  0.37%  tile-013
+tile          its M6 pins            0.31%  0.51%  tile-016
 block         its M7 pins            1.01%  1.11%  release-003 (top-012)
 ============  =====================  =====  =====  =====================
 
-The workload power behind these drops is 15.14 mW per tile at TT (tile-013)
+The workload power behind these drops is 15.23 mW per tile at TT (tile-016)
 and 267.4 mW for the block at TT (release-003), which counts 2 mW for each
 SRAM macro.
 
@@ -343,7 +346,9 @@ drop.
 Sign-off status
 ---------------
 
-The tile is signed off. Its layout of tile-013 gave SIGNOFF PASS, and the full
+The tile is signed off. Its layout of tile-016 gave SIGNOFF PASS. That layout
+comes from the flow with every thread count pinned, whose ECO splits wide
+nets over the slew target. Earlier, tile-013 gave SIGNOFF PASS, and the full
 run release-003 confirmed it with the same figures. The block is not signed
 off. Release-003 gave SIGNOFF FAIL for its layout of top-012. The open items
 stand in ``signoff/pending`` with their figures, among them setup at -309 ps
@@ -355,4 +360,5 @@ After release-003 the block's east side and floorplan were redesigned. The
 east ports gained edge buffers and registered transport, the record macros of
 column 3 moved west, and the band grew to 89.1 um, which gives the outline of
 586.27 x 284.85 um. That layout has not yet been routed or signed off, and
-the views now in ``build/handoff`` are those of tile-013 and top-012.
+the views of the block now in ``build/handoff`` are those of top-012, with
+the tile's views of tile-016 beside them.

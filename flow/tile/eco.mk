@@ -26,8 +26,8 @@ export TILE_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 
 # Wide nets: loads over this slew at the slow corner (ps, sign-off's limit is
 # 320) are split into groups of at most TILE_ECO_SLEW_LOADS, each behind a
-# buffer of its own. The wide nets that met the limit in tile-015 had 40 to 88
-# loads on a BUFx5 or BUFx10.
+# buffer of its own. In tile-015 the other nets on scan enable pins met the
+# limit with up to 88 loads on a BUFx10 and up to 59 on a BUFx6f.
 export TILE_ECO_SLEW_TARGET = 280
 export TILE_ECO_SLEW_LOADS  = 40
 export TILE_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
