@@ -69,3 +69,7 @@ top-022,2026-12-22,top,cts,working tree on ab2ab77,-5.7,-6.7,8.9,3048,,,,"two pl
 ci-012,2026-12-21,both,ci,ab2ab77,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 29.7 min (23:58 to 00:28) beside top trials and a tile route; 6 passed 0 failed
 top-023,2026-12-22,top,place,869267c,0.0,0.0,,477,,,,"committed flow (no channel, scan head flops, ready delay cells) on top-021's synthesis: placement 0.0 ps; probe 477 overflows, band cut 0.602; one gate with a span of 50.8 um; clock tree waits for tile-015's second build"
 tile-015,2026-12-22,tile,final,b486201 and b52f5b0,10.8,0.0,6.8,,0,6811.1,48166,"rebuild from an empty folder with every thread count pinned (Yosys on one thread): sign-off FAIL on slew only, 86 scan enable pins at SS up to 391.5 ps (setup +10.8 ps, hold +6.8 ps at FF, 26 checks passed); again from global route with a 20% slew margin on the repair: FAIL on slew, 89 pins at SS up to 445.2 ps, slack passed; tile of record stays tile-014"
+tile-016,2026-12-22,tile,final,5e3f987,10.3,0.0,6.6,,0,6812.1,48179,"ECO stage and after again on tile-015's second detailed route, with wide nets split by the cell ECO: net14331's 89 loads over 280 ps in four groups behind BUFx6f, driver to SLVT; ECO route 15.5 min, 0 violations; sign-off PASS (setup +10.3/+108.9/+161.5 ps, hold +11.8/+9.0/+6.6 ps at SS/TT/FF, no slew pin over 320 ps); trial folder and build folder gave the same figures; SLVT 18.7%, hold buffers 6.59%, 4 chains shift; tile hand-off read back"
+top-024,2026-12-22,top,cts,869267c,-12.1,-16.9,8.1,,,,,"committed flow on top-023's placement with tile-015's second build's views: tree 15 min on 5 threads, arrival 501.6 to 591.6 ps, 22 ready delay cells, hold buffers 3.99%; 17 chains of the placed netlist shift (13.6 min)"
+top-024,2026-12-22,top,global_route,869267c,-117.6,-45356.2,-12.8,1883,,,,"five extra iterations: 1,883 overflows at x 400 to 480 um, -117.6 ps before repair (no extra iteration: 22,803 and -33.2 ps; resistance-aware: 1,836 and -118.0 ps); worst from lane queue offers through the crossbar grant; repair after slew and long wires (1,218 buffers) started at -177.4 ps on 929 endpoints and did not converge, stage stopped after 63 min"
+top-025,2026-12-22,top,place,trial patch on 869267c,0.0,0.0,,3904,,,,"lane queue boxes two across and four high: probe 3,904 overflows (top-023 477), timing probe 3,951 and -54.2 ps (top-023 516 and -48.5 ps), band cut 0.679 and 1.021 of router capacity; not kept"

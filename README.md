@@ -11,21 +11,20 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 128x64 SRAM macros.
 
 **Status.** The tile is signed off: `signoff run signoff/tau_tile.toml` gives
-SIGNOFF PASS on the routed tile of tile-014. Since then every thread count of
-the flow is pinned, Yosys included, so that a rebuild repeats. A rebuild on
-the pinned flow (tile-015) fails sign-off on slew at one scan enable net, 391
-to 445 ps against 320 ps, because the global-route estimate of that net falls
-far short of its routed wire. The tile of record stays tile-014 until that is
-fixed. The block is **not signed off**. Its last full sign-off (release-003,
-on top-012) read SIGNOFF FAIL. The top's east side was then redesigned
-(rtl-002), and the east end's registers are now placed as stacks, one per
-bit (top-019 to top-021). That took global route from 213,393 overflows
-(top-017) to 3,381 (top-020), and every clock gate now meets its reach rules
-(top-021). The revised top is still not routed in detail, because global
-route still overflows between column 3's macros and the lane queues' boxes,
-and setup missed by more than 5% on its parasitics (top-021). Every open item is in `signoff/pending` with its best
-figure and cause. Each figure below names its run, and `runs/runs.csv` gives
-the commit of each run.
+SIGNOFF PASS on the routed tile of tile-016. That tile is a rebuild on the
+flow with every thread count pinned, whose ECO now splits a wide net over
+the slew target into groups with a buffer each. The block is **not signed
+off**. Its last full sign-off (release-003, on top-012) read SIGNOFF FAIL.
+The top's east side was then redesigned (rtl-002), and the east end's
+registers are now placed as stacks, one per bit (top-019 to top-023). The
+committed flow takes the revised top through its tree with -12.1 ps of setup
+and +8.1 ps of hold (top-024). Its global route still overflows 1,883 times
+at column 3's macros and in the lane queues' boxes, and the detours that
+bring the overflow down cost setup 85 ps, worst on the crossbar's grant
+across the eight lane queues (-117.6 ps, top-024). The revised top is
+therefore not routed in detail. Every open item is in `signoff/pending` with
+its best figure and cause. Each figure below names its run, and
+`runs/runs.csv` gives the commit of each run.
 
 ![Routed block of top-012, before the east side's revision](runs/top-012-routed.png)
 
@@ -41,18 +40,18 @@ rest on the macros' typical-only model, so they are estimates.
 | record rate, workload | at least 100% | 100% | rtl-002 |
 | request to first fetch, worst tile | at most 28 cycles | 26 (lower tiles 24) | rtl-002 |
 | coverage, lines and branches | 90% | 100% and 100% | rtl-002 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | rtl-002, tile-014 |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks passed | tile-014 |
-| tile setup WNS, SS / TT / FF | 0 | +13.0 / +113.3 / +165.5 ps | tile-014 |
-| tile hold WNS, SS / TT / FF | 0 | +10.8 / +8.6 / +6.1 ps | tile-014 |
-| tile DRC, LVS, routing markers | clean | clean, pass, 0 | tile-013, tile-014 |
-| tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 57.4% | tile-014 |
-| tile static IR drop, power | at most 1.5%, measured | 0.37%, 15.16 mW | tile-014 |
-| tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.68% | tile-013, tile-014 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | rtl-002, tile-016 |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks passed | tile-016 |
+| tile setup WNS, SS / TT / FF | 0 | +10.3 / +108.9 / +161.5 ps | tile-016 |
+| tile hold WNS, SS / TT / FF | 0 | +11.8 / +9.0 / +6.6 ps | tile-016 |
+| tile DRC, LVS, routing markers | clean | clean, pass, 0 | tile-016 |
+| tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 57.4% | tile-016 |
+| tile static IR drop, power | at most 1.5%, measured | 0.31% VDD, 0.51% VSS, 15.23 mW | tile-016 |
+| tile SLVT share, hold buffers | at most 35%, under 8% | 18.7%, 6.59% | tile-016 |
 | block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
-| top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps at placement, -5.7 / -6.7 ps after the tree | top-022 |
-| top global route overflow | 0 | 3,381 after the tree (top-020); 449 on the placed top without the clock nets (top-022) | top-020, top-022 |
-| band, worst vertical cut at global route | at most 70% of free tracks | 60.5% (route without the clock nets) | top-022 |
+| top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps at placement, -12.1 / -16.9 ps after the tree, -117.6 ps / -45.4 ns on global route | top-023, top-024 |
+| top global route overflow | 0 | 1,883 after the tree; 477 on the placed top without the clock nets | top-024, top-023 |
+| band, worst vertical cut at global route | at most 70% of free tracks | 60.2% (route without the clock nets) | top-023 |
 | top clock gates within 50 um, enables within 100 um | all | 117 of 117 (116 without the channel, one span 50.8 um) | top-021, top-022 |
 | top's own cells, synthesized | at most 123,000 without buffers and ties | 78,091 with them | rtl-002 |
 | block sign-off, last full run | SIGNOFF PASS | FAIL: setup -309 ps SS, hold -49 ps FF, 66 routing markers, 10 shorts | release-003 (top-012) |
@@ -61,40 +60,28 @@ rest on the macros' typical-only model, so they are estimates.
 
 ## Open items
 
-- The revised top must be routed. With the east end's registers in stacks
-  the edge buffers route freely, but the lane queues' boxes between column 3's
-  macros and the edge buffers are tight. With the boxes against the macro row
-  a route of the placed top, clock nets left out, still overflowed 449 times
-  at x 400 to 420 um (top-022), and the same floorplan without the band valid
-  registers in the boxes overflowed 3,381 times after its tree (top-020).
-  The cut there carries the record lanes of all four columns, the fetch
-  lanes of columns 0 to 2 and the request data that the feeder gathers at the
-  centre of the band and sends back to column 3, besides the queues' own
-  wiring.
-- Setup after the tree read -56.9 ps in top-021, worst on the core chains'
-  entry into the lower tiles' scan_in pins and on the fetch ready inputs,
-  where the hold repair had put a 158 ps delay ahead of the whole fanout.
-  With the chains entering a band flop first and the ready pins' registers
-  given delay cells of their own, the tree read -5.7 ps (top-022). That run
-  kept the channel before the queue boxes, so the committed flow, which has
-  both changes and no channel, has not yet been through the tree and global
-  route.
-- The setup repair on global-route parasitics ran for 80 minutes without
-  finishing (top-020), which `make signoff` cannot afford.
+- The revised top must be routed. Its global route overflows 1,883 times
+  after the tree (top-024), at x 400 to 420 um on the east face of column 3's
+  macros and in the lane queues' boxes from x 414 um on. The east end's rows
+  carry 61 to 79% cell area while the band west of x 340 um carries under
+  31%. The edge buffers, at two register widths between stacks, route
+  freely, and the lane queues, at one, do not. Boxes two across and four
+  high overflowed more (top-025).
+- Setup on global-route parasitics: the route's detours cost 85 ps
+  (-33.2 ps with no extra iteration, -117.6 ps with five). The worst paths
+  run from one lane queue's offer through the crossbar's round-robin grant
+  into the fetch edge buffers or another queue's 64 offer enables, a loop
+  across all eight boxes (top-024). The repair on those parasitics did not
+  converge in 63 minutes, which `make signoff` cannot afford either.
 - Setup, hold, slew, clock slew, port skew, routing markers, DRC, LVS and the
   flat clock and timing of the block stay open until the top is routed.
   Their last figures (top-012, release-003) are in `signoff/pending`.
 - An incremental detailed route on the routed top stops with DRT-1231 in this
   installation (top-013), so the block has no post-route ECO stage.
-- `make signoff` has not run from an empty build folder as one command. It
-  now places the top while the tile is routed, but its length is not known
-  until the top routes.
-- A rebuild of the tile on the pinned flow fails slew at one scan enable net
-  of 109 loads (tile-015): the repair after global route sees it under the
-  limit even at a 20% margin, and the routed net reads 391 to 445 ps.
-- The tile's ECO looks up slew violators by the names that the timing report
-  prints, which escaped instance names do not match, so its slew swaps never
-  fire (tile-015).
+- `make signoff` has not run from an empty build folder as one command, and
+  its length is not known until the top routes.
+- The scan shift simulation ran on the placed top's netlist with the new head
+  flops (top-024), not yet on a final top netlist.
 
 ## Tools
 
