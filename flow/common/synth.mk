@@ -27,3 +27,6 @@ export SYNTH_CANONICALIZE_TCL = $(TAU_COMMON_DIR)/synth_canonicalize.tcl
 # With its own thread pool it numbered the buffers of pass-through wires differently from
 # run to run, and placement then differed between rebuilds (tile-014).
 export YOSYS_MAX_THREADS = 1
+
+# No source locations in the netlist, so that it does not depend on the checkout's path
+export SYNTH_REPEATABLE_BUILD = 1

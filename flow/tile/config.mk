@@ -7,9 +7,10 @@ export PLATFORM        = asap7
 TAU_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
 TILE_DIR := $(TAU_ROOT)/flow/tile
 
-export VERILOG_FILES = $(TAU_ROOT)/rtl/common/tau_clock_gate.v \
-                       $(sort $(wildcard $(TAU_ROOT)/rtl/tile/*.v)) \
-                       $(TAU_ROOT)/rtl/tau_tile.v
+# The sources are named from the checkout's root, where make runs. Yosys puts the
+# file name into the names of the cells and wires that it makes for operators,
+# and with absolute names two checkouts synthesized different netlists.
+export VERILOG_FILES = rtl/common/tau_clock_gate.v $(sort $(wildcard rtl/tile/*.v)) rtl/tau_tile.v
 export TILE_CONSTRAINTS = $(TAU_ROOT)/constraints
 export SDC_FILE      = $(TILE_CONSTRAINTS)/tau_tile_flow.sdc
 

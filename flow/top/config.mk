@@ -12,8 +12,9 @@ BUILD_DIR   ?= $(PROJECT_DIR)/build
 # The tile is a black box here. Its RTL gives the ports where no abstract exists yet (as in
 # CI, which only synthesizes the top), and its Liberty takes over once it does.
 # TOP_RTL can point at an exported copy of a commit, so that a run does not pick up edits
-# that are still in the working tree.
-TOP_RTL     ?= $(PROJECT_DIR)/rtl
+# that are still in the working tree. By default the sources are named from the checkout's
+# root, as the tile's are, so that the netlist does not depend on where the checkout is.
+TOP_RTL     ?= rtl
 TOP_VERILOG ?= $(sort $(wildcard $(TOP_RTL)/common/*.v)) \
                $(sort $(wildcard $(TOP_RTL)/top/*.v)) \
                $(TOP_RTL)/tau_top.v \
