@@ -27,7 +27,8 @@ TILE_ORFS_LATE = $(subst NUM_CORES=$(TILE_THREADS),NUM_CORES=$(TILE_LATE_THREADS
 TILE_RTL := rtl/common/tau_clock_gate.v $(sort $(wildcard rtl/tile/*.v)) rtl/tau_tile.v
 TILE_SYNTH_INPUTS := $(TILE_RTL) flow/tile/config.mk flow/common/synth.mk \
 	flow/common/synth_canonicalize.tcl flow/common/tau_clock_gate.v \
-	flow/common/dont_use.mk constraints/tau_tile_func.sdc constraints/tau_tile_flow.sdc
+	flow/common/dont_use.mk constraints/tau_tile_func.sdc constraints/tau_tile_flow.sdc \
+	scripts/order_buffers.py
 TILE_FLOORPLAN_INPUTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl \
 	flow/tile/pdn_check.tcl flow/common/scan_replace.tcl flow/tile/parasitics.tcl
 TILE_GLOBAL_INPUTS := flow/common/scan_stitch.tcl flow/tile/global_place_post.tcl
@@ -84,7 +85,9 @@ tile-views: $(TILE_VIEWS_STAMP) ## LEF, Liberty per corner, netlist, SPEF, SDC a
 # Stages
 $(TILE_SYNTH_STAMP):
 	rm -f $(TILE_STAMPS)/*
-	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys
+	scripts/order_buffers.py $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_ORFS) do-1_synth
 	mkdir -p $(@D) && touch $@
 
 $(TILE_FLOORPLAN_STAMP): $(TILE_SYNTH_STAMP)

@@ -32,7 +32,7 @@ TOP_PNR_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)
 	$(sort $(wildcard rtl/tile/*.v)) rtl/tau_tile.v
 TOP_PNR_SYNTH_INPUTS := $(TOP_PNR_RTL) flow/top/config.mk flow/common/synth.mk \
 	flow/common/synth_canonicalize.tcl flow/common/tau_clock_gate.v flow/common/dont_use.mk \
-	constraints/tau_top_func.sdc
+	constraints/tau_top_func.sdc scripts/order_buffers.py
 TOP_PNR_FLOORPLAN_INPUTS := flow/top/outline.tcl flow/top/tracks.tcl flow/top/pins.tcl \
 	flow/top/macros.tcl flow/top/east_stage.tcl flow/top/ties.tcl flow/top/pdn.tcl flow/common/scan_replace.tcl \
 	flow/top/place.mk
@@ -117,7 +117,9 @@ $(TOP_TILE_MODEL_STAMP): $(TILE_CTS_STAMP)
 # Stages
 $(TOP_PNR_SYNTH_STAMP):
 	rm -f $(TOP_PNR_STAMPS)/*
-	$(TOP_PNR_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_PNR_ORFS) do-yosys-canonicalize do-yosys
+	scripts/order_buffers.py $(TOP_PNR_RESULTS)/1_2_yosys.v
+	$(TOP_PNR_ORFS) do-1_synth
 	cp $(TOP_PNR_RESULTS)/1_2_yosys.v $(TOP_PNR_BUILD)/synth.v
 	mkdir -p $(@D) && touch $@
 
