@@ -74,3 +74,4 @@ top-024,2026-12-22,top,cts,869267c,-12.1,-16.9,8.1,,,,,"committed flow on top-02
 top-024,2026-12-22,top,global_route,869267c,-117.6,-45356.2,-12.8,1883,,,,"five extra iterations: 1,883 overflows at x 400 to 480 um, -117.6 ps before repair (no extra iteration: 22,803 and -33.2 ps; resistance-aware: 1,836 and -118.0 ps); worst from lane queue offers through the crossbar grant; repair after slew and long wires (1,218 buffers) started at -177.4 ps on 929 endpoints and did not converge, stage stopped after 63 min"
 top-025,2026-12-22,top,place,trial patch on 869267c,0.0,0.0,,3904,,,,"lane queue boxes two across and four high: probe 3,904 overflows (top-023 477), timing probe 3,951 and -54.2 ps (top-023 516 and -48.5 ps), band cut 0.679 and 1.021 of router capacity; not kept"
 ci-013,2026-12-22,both,ci,2574c45,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 22.7 min beside a tile rebuild; 6 passed 0 failed
+ci-014,2026-12-22,both,ci,00d4eff,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 25.9 min beside a tile rebuild; 6 passed 0 failed

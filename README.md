@@ -82,6 +82,9 @@ rest on the macros' typical-only model, so they are estimates.
   its length is not known until the top routes.
 - The scan shift simulation ran on the placed top's netlist with the new head
   flops (top-024), not yet on a final top netlist.
+- Synthesis now gives one netlist wherever it runs (tile-017). The tile of
+  record, tile-016, was synthesized before that change, in another folder, so
+  the release rebuild places a tile of its own.
 
 ## Tools
 
