@@ -111,6 +111,14 @@ edge buffers' west side overflowed 67,781 times (top-020). The placer's target
 density is 0.62, since at 0.45 it pushed that logic 100 um and more away from
 the fixed registers (top-015).
 
+The lane queues' boxes are still too tight. After the tree, global route
+overflowed 1,883 times at the east face of column 3's macros and inside the
+boxes, whose rows carry 61 to 79% cell area, and the detours around them cost
+85 ps on the crossbar's grant, which reads the offers of all eight boxes
+(top-024). Boxes two across and four high overflowed more (top-025). The band
+west of x 340 um carries under 31% cell area, so the room exists, but not
+beside the edge stages.
+
 Each record column's reset copy, which enables the column's FIFO clock gates,
 is held 10 um east of the column's macro group during global placement for
 the same reason. Left free, all four copies moved to the core reset register
