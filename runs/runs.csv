@@ -75,3 +75,4 @@ top-024,2026-12-22,top,global_route,869267c,-117.6,-45356.2,-12.8,1883,,,,"five 
 top-025,2026-12-22,top,place,trial patch on 869267c,0.0,0.0,,3904,,,,"lane queue boxes two across and four high: probe 3,904 overflows (top-023 477), timing probe 3,951 and -54.2 ps (top-023 516 and -48.5 ps), band cut 0.679 and 1.021 of router capacity; not kept"
 ci-013,2026-12-22,both,ci,2574c45,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 22.7 min beside a tile rebuild; 6 passed 0 failed
 ci-014,2026-12-22,both,ci,00d4eff,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 25.9 min beside a tile rebuild; 6 passed 0 failed
+tile-017,2026-12-22,tile,eco,00d4eff,11.1,,-1.7,,,,,"rebuild from an empty folder in a clean clone: netlist byte-identical to two scratch syntheses in other folders; detailed route 73.8 min with 0 violations; ECO planned 1 wide-net buffer, 105 port and 681 register delay cells; the incremental route stopped with DRT-1231 on two untouched registers pins; no sign-off"

@@ -83,8 +83,11 @@ rest on the macros' typical-only model, so they are estimates.
 - The scan shift simulation ran on the placed top's netlist with the new head
   flops (top-024), not yet on a final top netlist.
 - Synthesis now gives one netlist wherever it runs (tile-017). The tile of
-  record, tile-016, was synthesized before that change, in another folder, so
-  the release rebuild places a tile of its own.
+  record, tile-016, was synthesized before that change, in another folder.
+  A rebuild of the tile from a clean clone on the new flow stopped in the
+  ECO's incremental route with DRT-1231 on two registers' pins beside new
+  delay cells (tile-017). Until the ECO route also clears the wires of such
+  nets, the release rebuild does not reach the tile's sign-off.
 
 ## Tools
 
