@@ -125,7 +125,10 @@ $(TILE_ROUTE_STAMP): $(TILE_GRT_STAMP)
 
 # The ECO reads the copy that detailed routing left and writes 5_route.odb in
 # three steps: threshold swaps on the routed tile (5_route_swapped.odb), the
-# cell ECO with its routing (5_route_eco_routed.odb), and swaps again.
+# cell ECO with its routing (5_route_eco_routed.odb), and swaps again. When the
+# ECO route stops with DRT-1231, the pins it names go into
+# 5_route_eco_access.txt, and the route starts again from the swapped tile with
+# those pins' nets unrouted as well, at most three attempts in all.
 TILE_ECO_RUN = $(TILE_ORFS_LATE) run
 
 $(TILE_ECO_STAMP): $(TILE_ROUTE_STAMP)
@@ -140,9 +143,19 @@ $(TILE_ECO_STAMP): $(TILE_ROUTE_STAMP)
 	TILE_ECO_INPUT=5_route_swapped.odb \
 		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route_plan.tcl) RUN_LOG_NAME_STEM=5_6_eco_plan \
 		> $(TILE_BUILD)/eco_plan.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_plan.log; exit 1; }
-	TILE_ECO_INPUT=5_route_swapped.odb TILE_ECO_OUTPUT=5_route_eco_routed.odb \
-		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
-		> $(TILE_BUILD)/eco_route.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_route.log; exit 1; }
+	rm -f $(TILE_RESULTS)/5_route_eco_access.txt
+	for attempt in 1 2 3; do \
+		TILE_ECO_INPUT=5_route_swapped.odb TILE_ECO_OUTPUT=5_route_eco_routed.odb \
+		TILE_ECO_ACCESS=$(abspath $(TILE_RESULTS))/5_route_eco_access.txt \
+			$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
+			> $(TILE_BUILD)/eco_route_$$attempt.log 2>&1 && break; \
+		tail -30 $(TILE_BUILD)/eco_route_$$attempt.log; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+			$(TILE_BUILD)/eco_route_$$attempt.log > $(TILE_BUILD)/eco_access_new.txt; \
+		test -s $(TILE_BUILD)/eco_access_new.txt || exit 1; \
+		test $$attempt -lt 3 || exit 1; \
+		cat $(TILE_BUILD)/eco_access_new.txt >> $(TILE_RESULTS)/5_route_eco_access.txt; \
+	done
 	TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
 		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco \
 		> $(TILE_BUILD)/eco_2.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_2.log; exit 1; }

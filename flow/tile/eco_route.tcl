@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 }
 
 set touched {}
+set new_cells {}
 set inserted 0
 proc eco_insert {cell load_pin name} {
     set pin [get_pins $load_pin]
@@ -32,6 +33,7 @@ proc eco_insert {cell load_pin name} {
         -net_name ${name}_net]
     set inst [$::block findInst [get_full_name $sta_inst]]
     lappend ::touched [[$inst findITerm Y] getNet]
+    lappend ::new_cells $inst
     utl::info FLW 981 "[$inst getName] ($cell) in front of $load_pin."
     incr ::inserted
 }
@@ -54,6 +56,7 @@ proc eco_split {cell load_pins name} {
     set inst [$::block findInst [get_full_name $sta_inst]]
     $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
     lappend ::touched [[$inst findITerm Y] getNet]
+    lappend ::new_cells $inst
     utl::info FLW 986 "[$inst getName] ($cell) in front of [llength $pins] loads."
     incr ::inserted
 }
@@ -66,6 +69,71 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+
+# Pins next to the new cells
+# A new cell legalized beside a register can take the access points of the
+# register's pins, and the detailed router then stopped with DRT-1231 on nets
+# that the ECO had not touched (tile-017). The signal nets of every instance
+# that abuts a new cell in its row are routed again as well.
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set row_insts [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        dict lappend row_insts [[$inst getBBox] yMin] $inst
+    }
+}
+set neighbours [dict create]
+foreach cell $new_cells {
+    set box [$cell getBBox]
+    foreach other [dict get $row_insts [$box yMin]] {
+        set other_box [$other getBBox]
+        if {$other ne $cell && [$other_box xMax] >= [$box xMin] && [$other_box xMin] <= [$box xMax]} {
+            dict set neighbours [$other getName] $other
+        }
+    }
+}
+set neighbour_nets 0
+foreach other [dict values $neighbours] {
+    foreach net [signal_nets $other] {
+        lappend touched $net
+        incr neighbour_nets
+    }
+}
+utl::info FLW 987 "[dict size $neighbours] instances abut the [llength $new_cells] new cells;\
+ their $neighbour_nets signal pins' nets are routed again."
+
+# Pins that an earlier attempt of this route found without access point
+# (DRT-1231, one "instance/pin" a line, as the router names them)
+if {[env_var_exists_and_non_empty TILE_ECO_ACCESS] && [file exists $::env(TILE_ECO_ACCESS)]} {
+    set stream [open $::env(TILE_ECO_ACCESS)]
+    set access_pins 0
+    while {[gets $stream line] >= 0} {
+        set split [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+        if {$split < 0 || $inst eq "NULL"} {
+            utl::error FLW 988 "Access pin '$line' not found."
+        }
+        set iterm [$inst findITerm [string range $line [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 988 "Access pin '$line' not found."
+        }
+        foreach net [signal_nets $inst] {
+            lappend touched $net
+        }
+        incr access_pins
+    }
+    close $stream
+    utl::info FLW 989 "$access_pins pins without access point in an earlier attempt: their instances' nets are routed again."
+}
 
 foreach net [lsort -unique $touched] {
     set wire [$net getWire]
