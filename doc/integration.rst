@@ -77,11 +77,13 @@ OpenSTA and KLayout and fails on any check that fails or does not finish.
 (the shift-mode SDC files and the pin tables). The timing sessions compare the
 worst slack with the flow's final report. The run of ``make handoff`` on
 the layouts of tile-013 and top-012 gave the rows of those runs, and the
-tile's part of it on the layout of tile-016 gave that run's rows.
+tile's parts of it on the layouts of tile-016 and tile-018 gave those runs' rows.
 
 ==============  ===========  =========  =========  ==========
 level           slack        read-back  flow       difference
 ==============  ===========  =========  =========  ==========
+tile-018        setup, slow  10.8 ps    10.1 ps    +0.7 ps
+tile-018        hold, fast   2.8 ps     2.8 ps     0.0 ps
 tile-016        setup, slow  10.3 ps    10.3 ps    0.0 ps
 tile-016        hold, fast   6.6 ps     6.1 ps     +0.5 ps
 tile-013        setup, slow  11.5 ps    9.7 ps     +1.8 ps
@@ -189,11 +191,11 @@ parent's grid must hold the block's M7 pins at nominal.
 ============  =====================  =====  =====  =====================
 level         fed at                 VDD    VSS    run
 ============  =====================  =====  =====  =====================
-tile          its M6 pins            0.31%  0.51%  tile-016
+tile          its M6 pins            0.33%  0.35%  tile-018
 block         its M7 pins            1.01%  1.11%  release-003 (top-012)
 ============  =====================  =====  =====  =====================
 
-The workload power behind these drops is 15.23 mW per tile at TT (tile-016)
+The workload power behind these drops is 15.09 mW per tile at TT (tile-018)
 and 267.4 mW for the block at TT (release-003), which counts 2 mW for each
 SRAM macro.
 
@@ -346,10 +348,12 @@ drop.
 Sign-off status
 ---------------
 
-The tile is signed off. Its layout of tile-016 gave SIGNOFF PASS. That layout
-comes from the flow with every thread count pinned, whose ECO splits wide
-nets over the slew target. Earlier, tile-013 gave SIGNOFF PASS, and the full
-run release-003 confirmed it with the same figures. The block is not signed
+The tile is signed off. Its layout of tile-018 gave SIGNOFF PASS. That layout
+was rebuilt from an empty build folder in a clean checkout, on the flow with
+every thread count pinned and a synthesis that does not depend on the
+checkout's folder. Its worst hold is +2.8 ps at the fast corner, on the scan
+feedthrough port ``ft_scan_out[0]``. Earlier, tile-016 and tile-013 gave SIGNOFF PASS, and the full run
+release-003 confirmed tile-013 with the same figures. The block is not signed
 off. Release-003 gave SIGNOFF FAIL for its layout of top-012. The open items
 stand in ``signoff/pending`` with their figures, among them setup at -309 ps
 at the slow corner, hold at -49 ps at the fast corner, clock slew, slew on 324
@@ -359,6 +363,6 @@ across both levels also failed (checks-008).
 After release-003 the block's east side and floorplan were redesigned. The
 east ports gained edge buffers and registered transport, the record macros of
 column 3 moved west, and the band grew to 89.1 um, which gives the outline of
-586.27 x 284.85 um. That layout has not yet been routed or signed off, and
-the views of the block now in ``build/handoff`` are those of top-012, with
-the tile's views of tile-016 beside them.
+586.27 x 284.85 um. That layout has not yet been routed or signed off, so ``make handoff`` has
+no block views of it. The tile's views of tile-018 were written and read back
+(``build/handoff/tau_tile``).

@@ -76,3 +76,4 @@ top-025,2026-12-22,top,place,trial patch on 869267c,0.0,0.0,,3904,,,,"lane queue
 ci-013,2026-12-22,both,ci,2574c45,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 22.7 min beside a tile rebuild; 6 passed 0 failed
 ci-014,2026-12-22,both,ci,00d4eff,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 25.9 min beside a tile rebuild; 6 passed 0 failed
 tile-017,2026-12-22,tile,eco,00d4eff,11.1,,-1.7,,,,,"rebuild from an empty folder in a clean clone: netlist byte-identical to two scratch syntheses in other folders; detailed route 73.8 min with 0 violations; ECO planned 1 wide-net buffer, 105 port and 681 register delay cells; the incremental route stopped with DRT-1231 on two untouched registers pins; no sign-off"
+tile-018,2026-12-22,tile,signoff,b8fb971,10.8,0.0,2.8,,0,6705.9,46754,rebuild from an empty folder in a clean checkout; ECO route unrouted the nets of 498 instances abutting 777 new cells and routed with 0 violations on its first attempt; SIGNOFF PASS 27; setup +10.8/+112.7/+164.8 and hold +10.5/+9.1/+2.8 ps SS/TT/FF; hand-off read-back PASS

@@ -11,9 +11,8 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 128x64 SRAM macros.
 
 **Status.** The tile is signed off: `signoff run signoff/tau_tile.toml` gives
-SIGNOFF PASS on the routed tile of tile-016. That tile is a rebuild on the
-flow with every thread count pinned, whose ECO now splits a wide net over
-the slew target into groups with a buffer each. The block is **not signed
+SIGNOFF PASS on the routed tile of tile-018, a rebuild from an empty build
+folder in a clean checkout on the committed flow. The block is **not signed
 off**. Its last full sign-off (release-003, on top-012) read SIGNOFF FAIL.
 The top's east side was then redesigned (rtl-002), and the east end's
 registers are now placed as stacks, one per bit (top-019 to top-023). The
@@ -40,14 +39,14 @@ rest on the macros' typical-only model, so they are estimates.
 | record rate, workload | at least 100% | 100% | rtl-002 |
 | request to first fetch, worst tile | at most 28 cycles | 26 (lower tiles 24) | rtl-002 |
 | coverage, lines and branches | 90% | 100% and 100% | rtl-002 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | rtl-002, tile-016 |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks passed | tile-016 |
-| tile setup WNS, SS / TT / FF | 0 | +10.3 / +108.9 / +161.5 ps | tile-016 |
-| tile hold WNS, SS / TT / FF | 0 | +11.8 / +9.0 / +6.6 ps | tile-016 |
-| tile DRC, LVS, routing markers | clean | clean, pass, 0 | tile-016 |
-| tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 57.4% | tile-016 |
-| tile static IR drop, power | at most 1.5%, measured | 0.31% VDD, 0.51% VSS, 15.23 mW | tile-016 |
-| tile SLVT share, hold buffers | at most 35%, under 8% | 18.7%, 6.59% | tile-016 |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, tile 28 / 19 | rtl-002, tile-018 |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks passed | tile-018 |
+| tile setup WNS, SS / TT / FF | 0 | +10.8 / +112.7 / +164.8 ps | tile-018 |
+| tile hold WNS, SS / TT / FF | 0 | +10.5 / +9.1 / +2.8 ps | tile-018 |
+| tile DRC, LVS, routing markers | clean | clean, pass, 0 | tile-018 |
+| tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.5% | tile-018 |
+| tile static IR drop, power | at most 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-018 |
+| tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.36% | tile-018 |
 | block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
 | top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps at placement, -12.1 / -16.9 ps after the tree, -117.6 ps / -45.4 ns on global route | top-023, top-024 |
 | top global route overflow | 0 | 1,883 after the tree; 477 on the placed top without the clock nets | top-024, top-023 |
@@ -82,12 +81,11 @@ rest on the macros' typical-only model, so they are estimates.
   its length is not known until the top routes.
 - The scan shift simulation ran on the placed top's netlist with the new head
   flops (top-024), not yet on a final top netlist.
-- Synthesis now gives one netlist wherever it runs (tile-017). The tile of
-  record, tile-016, was synthesized before that change, in another folder.
-  A rebuild of the tile from a clean clone on the new flow stopped in the
-  ECO's incremental route with DRT-1231 on two registers' pins beside new
-  delay cells (tile-017). Until the ECO route also clears the wires of such
-  nets, the release rebuild does not reach the tile's sign-off.
+- The tile's worst hold at the fast corner is +2.8 ps, at the scan
+  feedthrough port `ft_scan_out[0]`, where no delay cell kept setup above the
+  ECO's 10 ps floor (tile-018). Hold at register inputs is +7.4 ps. Flat
+  timing over both levels, which read hold inside a tile 4 to 6 ps worse in
+  earlier runs, has not run on this tile.
 
 ## Tools
 
