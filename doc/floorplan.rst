@@ -67,13 +67,18 @@ lane queues and the edge buffers (below). The block is then
 586.27 x 284.85 um, 167,000 um2.
 
 The macros (8.36 x 33.6 um, pins on one long edge) stand upright in a row along
-the south edge: the descriptor pair at the centre, and the three record macros
-of columns 0 to 2 under the west edge of their column, with the request pins
-between the groups. Column 3's group stands next to column 2's, with room
-between them for quad 2's request pins, so that the 172 um at the east end
-stay free of macros. Every eastbound fetch and record lane ends there, and in
-top-012, where column 3's macros stood at the east end, 540 of the 616
-global-route overflows lay over them.
+the south edge, pins facing east. The record macros of columns 0 and 1 start
+under the west edge of their column. The descriptor pair stands back to back
+just east of the centre, from x 286.9 um, so that both its pin edges face
+logic. Column 2's group stands west of the pair (x 220.5 um) and column 3's
+east of it (x 309.7 um), each followed by its quad's 256 request pins. The
+request's control pins lie between the pair and column 3's group. The east
+end, from x 376.1 um to the edge, then holds no macro and no request pin.
+Every eastbound fetch and record lane ends there. In top-012, where column 3's
+macros stood at the east end, 540 of the 616 global-route overflows lay over
+them, and with column 3's group beside column 2's, east of the pair up to
+x 411 um, the lane queues' boxes were 24.5 um wide and overflowed (top-024,
+top-026).
 
 East end
 ~~~~~~~~
@@ -106,18 +111,22 @@ left no overflow near the pins (top-019).
 
 The registers are fixed during global placement and free afterwards. Each
 edge buffer stack is followed by a gap of two register widths, and each lane
-queue stack by one, for the logic that feeds it. With gaps of 1.5 widths the
+queue stack by 1.6, for the logic that feeds it. With gaps of 1.5 widths the
 edge buffers' west side overflowed 67,781 times (top-020). The placer's target
 density is 0.62, since at 0.45 it pushed that logic 100 um and more away from
 the fixed registers (top-015).
 
-The lane queues' boxes are still too tight. After the tree, global route
-overflowed 1,883 times at the east face of column 3's macros and inside the
-boxes, whose rows carry 61 to 79% cell area, and the detours around them cost
-85 ps on the crossbar's grant, which reads the offers of all eight boxes
-(top-024). Boxes two across and four high overflowed more (top-025). The band
-west of x 340 um carries under 31% cell area, so the room exists, but not
-beside the edge stages.
+With column 3's group beside column 2's, up to x 411 um, the boxes were
+24.5 um wide with one register width between stacks. After the tree, global
+route overflowed 1,883 times at the east face of column 3's macros and inside
+the boxes, whose rows carried 61 to 79% cell area, and the detours around them
+cost 85 ps on the crossbar's grant, which reads the offers of all eight boxes
+(top-024, and 1,744 overflows in top-026). Boxes two across and four high
+overflowed more (top-025). With both of the last two groups beside the
+descriptor pair, the boxes are 34.0 um wide with 1.6 register widths between
+stacks, and the same probe after the tree read 31 overflows and setup
+-49.9 ps, against 1,744 and -114.3 ps (top-027). The grant across the eight
+boxes is still the worst path.
 
 Each record column's reset copy, which enables the column's FIFO clock gates,
 is held 10 um east of the column's macro group during global placement for

@@ -112,9 +112,9 @@ Requests and scan enter on the south edge. The fetch and record ports leave on
 the east edge of the band, on M4 and M6 slots merged by height and filled from
 the south, fetch ports 0 to 7 first and then record columns 0 to 3, each port
 as valid, ready and data. The AHB-Lite slave is centred on the band's west
-edge. The table below gives the pin centres along each edge, computed from
-the rules of the pin script for the new outline, which has not been placed by
-a run yet. Positions run along x on the south edge and along y on the east
+edge. The table below gives the pin centres along each edge. The south rows
+were read from the floorplan database of top-027, the others computed from
+the rules of the pin script for the same outline. Positions run along x on the south edge and along y on the east
 and west edges. The pin order file that ``make handoff`` writes is the
 reference.
 
@@ -124,11 +124,11 @@ edge   layers   pins, in order                                                  
 south  M5       ``scan_in[16]``, ``scan_out[16]``                               44.076      44.172
 south  M5       chains 0 to 3 (``scan_in[c]``, ``scan_out[c]``),                84.924      110.172
                 ``req_coord[255:0]``
-south  M5       chains 4 to 7, ``req_coord[511:256]``                           224.268     249.516
-south  M5       ``req_valid``, ``req_ready``, ``req_texture``,                  280.380     282.684
+south  M5       chains 4 to 7, ``req_coord[511:256]``                           192.156     217.404
+south  M5       chains 8 to 11, ``req_coord[767:512]``                          259.596     284.844
+south  M5       ``req_valid``, ``req_ready``, ``req_texture``,                  305.676     307.980
                 ``req_lod_bias``, ``clk``, ``rst_n``, ``scan_en``
-south  M5       chains 8 to 11, ``req_coord[767:512]``                          346.572     371.820
-south  M5       chains 12 to 15, ``req_coord[1023:768]``                        415.020     440.268
+south  M5       chains 12 to 15, ``req_coord[1023:768]``                        350.748     375.996
 east   M4, M6   fetch port 0                                                    2.000       5.580
 east   M4, M6   fetch port 1                                                    5.584       9.168
 east   M4, M6   fetch port 2                                                    9.228       12.780

@@ -75,42 +75,40 @@ set ::env(CORE_AREA) [list $::top_core_margin $::top_core_margin \
 
 # Macro row
 # The SRAMs stand upright along the south edge with their pins (M4, one long edge) facing
-# east. Each column's three record macros start under the west edge of their column, and the
-# descriptor pair stands back to back at the centre, so both its pin edges face logic. A
-# group that would overlap the pair moves east of it.
-# The east end of the band holds the lane queues, the port arbiters and the edge buffers, and
-# every eastbound lane ends there, so no macro stands east of top_east_x. Column 3's group
-# moves west, next to column 2's, and leaves room between them for quad 2's request pins.
-# Quad 3's request pins follow column 3's group, under the east end.
+# east. The descriptor pair stands back to back near the centre, so both its pin edges face
+# logic. Columns 0 and 1's record macros start under the west edge of their column. Column
+# 2's group stands west of the pair and column 3's east of it, each followed by its quad's
+# request pins, so the east end of the band, east of top_east_x, holds no macro and no
+# request pin. Every eastbound lane ends there, and in top-024 the lane queues' boxes, then
+# 24.5 um wide between column 3's macros at x 411 um and the edge buffers, overflowed.
+# The pair moves east of the centre by what column 2's group and quad 1's pins need.
 set sram [$db findMaster fakeregfile_128x64]
 set ::top_sram_width [microns [$sram getWidth]]
 set ::top_sram_height [microns [$sram getHeight]]
 set ::top_sram_gap 6.0
 set group_width [expr {3 * $::top_sram_width + 2 * $::top_sram_gap}]
-set ::top_east_x [expr {$die_width - 172.0}]
 set request_pin_span [expr {(256 + 8) * 2 * $m5_pitch + 4.0}]
 
-set centre [expr {$die_width / 2.0}]
-set table_west [expr {$centre - $::top_sram_width}]
-set table_east [expr {$centre + $::top_sram_width}]
-set ::top_table_x [list $table_west $centre]
+set group_x {}
+for {set column 0} {$column < 2} {incr column} {
+  lappend group_x [expr {$::top_edge + $column * $::top_column_pitch}]
+}
+set column_1_east [expr {[lindex $group_x 1] + $group_width + $request_pin_span}]
+set table_west [expr {$die_width / 2.0 - $::top_sram_width}]
+set table_west [expr {max($table_west, $column_1_east + $group_width + $request_pin_span + 2.0)}]
+set table_west [expr {ceil($table_west / $m5_pitch) * $m5_pitch}]
+set table_east [expr {$table_west + 2 * $::top_sram_width}]
+set ::top_table_x [list $table_west [expr {$table_west + $::top_sram_width}]]
+lappend group_x [expr {$table_west - $request_pin_span - $group_width}]
+lappend group_x [expr {$table_east + $::top_sram_gap}]
 
 set ::top_group_x {}
-set previous_east 0.0
-for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$::top_edge + $column * $::top_column_pitch}]
-  if {$x < $table_east + $::top_sram_gap && $x + $group_width > $table_west} {
-    set x [expr {$table_east + $::top_sram_gap}]
-  }
-  if {$x + $group_width > $::top_east_x} {
-    set x [expr {$previous_east + $request_pin_span}]
-  }
-  set x [expr {round($x / $m5_pitch) * $m5_pitch}]
-  lappend ::top_group_x $x
-  set previous_east [expr {$x + $group_width}]
+foreach x $group_x {
+  lappend ::top_group_x [expr {round($x / $m5_pitch) * $m5_pitch}]
 }
-if {$previous_east > $::top_east_x} {
-  utl::error FLW 915 "Macro groups reach [format %.1f $previous_east] um, past the east end at [format %.1f $::top_east_x] um."
+set ::top_east_x [expr {[lindex $::top_group_x 3] + $group_width + $request_pin_span}]
+if {[lindex $::top_group_x 2] < $column_1_east} {
+  utl::error FLW 915 "Column 2's macro group overlaps quad 1's request pins."
 }
 set ::top_group_width $group_width
 set ::top_sram_y [expr {ceil($::top_core_margin / $m4_pitch - 1e-9) * $m4_pitch}]

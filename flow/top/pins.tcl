@@ -43,12 +43,12 @@ lassign $::top_table_x table_west
 
 # Request pins
 # Quad q goes to tile column q, so its 256 coordinate bits enter in the gap east of column
-# q's record macros. The request's control bits and the clock enter beside the descriptor
+# q's record macros. The request's control bits and the clock enter east of the descriptor
 # pair, where the feeder reads the table.
 set coord [bus_bits req_coord*]
 for {set quad 0} {$quad < 4} {incr quad} {
   set west [expr {[lindex $group_east $quad] + 2.0}]
-  if {$quad == 1} {
+  if {$quad == 2} {
     set east [expr {$table_west - 2.0}]
   } elseif {$quad == 3} {
     set east [expr {$west + (256 + 8) * 0.096 + 4.0}]
@@ -70,9 +70,9 @@ for {set quad 0} {$quad < 4} {incr quad} {
 }
 
 set feeder_pins [concat req_valid req_ready [bus_bits req_texture*] [bus_bits req_lod_bias*] clk rst_n scan_en]
-set x [m5_track [expr {$table_west - 2.0 - [llength $feeder_pins] * 0.096}]]
-if {$x < $quad_east(1)} {
-  utl::error FLW 901 "Feeder pins overlap the quad 1 coordinate pins."
+set x [m5_track [expr {$table_west + 2 * $::top_sram_width + 2.0}]]
+if {$x + [llength $feeder_pins] * 0.096 > [lindex $::top_group_x 3] - 1.0} {
+  utl::error FLW 901 "Feeder pins overlap column 3's record macros."
 }
 place_south $feeder_pins $x
 
