@@ -15,13 +15,14 @@ SIGNOFF PASS on the routed tile of tile-018, a rebuild from an empty build
 folder in a clean checkout on the committed flow. The block is **not signed
 off**. Its last full sign-off (release-003, on top-012) read SIGNOFF FAIL.
 The top's east side was then redesigned (rtl-002), and the east end's
-registers are now placed as stacks, one per bit (top-019 to top-023). The
-committed flow takes the revised top through its tree with -12.1 ps of setup
-and +8.1 ps of hold (top-024). Its global route still overflows 1,883 times
-at column 3's macros and in the lane queues' boxes, and the detours that
-bring the overflow down cost setup 85 ps, worst on the crossbar's grant
-across the eight lane queues (-117.6 ps, top-024). The revised top is
-therefore not routed in detail. Every open item is in `signoff/pending` with
+registers are now placed as stacks, one per bit (top-019 to top-023). With
+column 3's record macros at the east end the revised top's global route
+overflowed 1,744 times after the tree (top-026). The committed floorplan puts
+columns 2 and 3's macros on either side of the descriptor pair, which widens
+the lane queues' boxes from 24.5 to 34.0 um. After the tree the global route
+then overflows 31 times, and setup on its parasitics reads -49.9 ps before
+repair, against -114.3 ps (top-027), worst on the crossbar's grant across the
+eight lane queues. The revised top is not yet routed in detail. Every open item is in `signoff/pending` with
 its best figure and cause. Each figure below names its run, and
 `runs/runs.csv` gives the commit of each run.
 
@@ -48,9 +49,9 @@ rest on the macros' typical-only model, so they are estimates.
 | tile static IR drop, power | at most 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-018 |
 | tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.36% | tile-018 |
 | block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
-| top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps at placement, -12.1 / -16.9 ps after the tree, -117.6 ps / -45.4 ns on global route | top-023, top-024 |
-| top global route overflow | 0 | 1,883 after the tree; 477 on the placed top without the clock nets | top-024, top-023 |
-| band, worst vertical cut at global route | at most 70% of free tracks | 60.2% (route without the clock nets) | top-023 |
+| top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps after the tree, -49.9 ps / -5.85 ns on global route before repair | top-027 |
+| top global route overflow | 0 | 31 after the tree (1,744 with column 3's macros at the east end) | top-027, top-026 |
+| band, worst vertical cut at global route | at most 70% of free tracks | 54.4% at x 470 um | top-027 |
 | top clock gates within 50 um, enables within 100 um | all | 117 of 117 (116 without the channel, one span 50.8 um) | top-021, top-022 |
 | top's own cells, synthesized | at most 123,000 without buffers and ties | 78,091 with them | rtl-002 |
 | block sign-off, last full run | SIGNOFF PASS | FAIL: setup -309 ps SS, hold -49 ps FF, 66 routing markers, 10 shorts | release-003 (top-012) |
@@ -59,19 +60,18 @@ rest on the macros' typical-only model, so they are estimates.
 
 ## Open items
 
-- The revised top must be routed. Its global route overflows 1,883 times
-  after the tree (top-024), at x 400 to 420 um on the east face of column 3's
-  macros and in the lane queues' boxes from x 414 um on. The east end's rows
-  carry 61 to 79% cell area while the band west of x 340 um carries under
-  31%. The edge buffers, at two register widths between stacks, route
-  freely, and the lane queues, at one, do not. Boxes two across and four
-  high overflowed more (top-025).
-- Setup on global-route parasitics: the route's detours cost 85 ps
-  (-33.2 ps with no extra iteration, -117.6 ps with five). The worst paths
-  run from one lane queue's offer through the crossbar's round-robin grant
-  into the fetch edge buffers or another queue's 64 offer enables, a loop
-  across all eight boxes (top-024). The repair on those parasitics did not
-  converge in 63 minutes, which `make signoff` cannot afford either.
+- The revised top must be routed. After the tree its global route overflows
+  31 times (top-027), against 1,744 with column 3's macros at the east end
+  (top-026). The worst band cut needs 54.4% of its free tracks, but 21 cuts
+  in the lane queues' boxes stay above 70% of the router's capacity after
+  its layer adjustments.
+- Setup on global-route parasitics reads -49.9 ps before repair (top-027).
+  The worst paths run from one lane queue's offer through the crossbar's
+  round-robin grant into another queue's offer registers or the fetch edge
+  buffers, a loop across all eight boxes with 70 ps of clock skew between
+  them. In top-024 the repair on such parasitics did not converge in 63
+  minutes. A registered grant would cut the loop; it is an RTL change and
+  has not been made.
 - Setup, hold, slew, clock slew, port skew, routing markers, DRC, LVS and the
   flat clock and timing of the block stay open until the top is routed.
   Their last figures (top-012, release-003) are in `signoff/pending`.
