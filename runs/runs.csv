@@ -79,3 +79,5 @@ tile-017,2026-12-22,tile,eco,00d4eff,11.1,,-1.7,,,,,"rebuild from an empty folde
 tile-018,2026-12-22,tile,signoff,b8fb971,10.8,0.0,2.8,,0,6705.9,46754,rebuild from an empty folder in a clean checkout; ECO route unrouted the nets of 498 instances abutting 777 new cells and routed with 0 violations on its first attempt; SIGNOFF PASS 27; setup +10.8/+112.7/+164.8 and hold +10.5/+9.1/+2.8 ps SS/TT/FF; hand-off read-back PASS
 top-026,2026-12-22,top,cts,9540ffd,-114.3,-8810,-12.2,1744,,,,"committed flow on tile-018 views; after the tree setup 0.0 and hold +8.3 ps; global-route probe of the tree database without repair: 1,744 overflows (M2 574, M4 852, M6 284), setup -114.3 ps on its parasitics, worst band cut 0.639 of free tracks at x 409.8 um"
 top-027,2026-12-22,top,cts,aaba2da,-49.9,-5854,-9.7,31,,,,"column 2 macros west and column 3 east of the descriptor pair, east end from x 376.1 um, queue boxes 34.0 um wide at 1.6 register widths; after the tree setup 0.0 and hold +8.5 ps; probe: 31 overflows, setup -49.9 ps, worst band cut 0.544 of free tracks at x 470.3 um"
+top-028,2026-12-22,top,grt,aaba2da,-1.5,-1.5,0.2,31,,,,"flow global-route stage on top-027 tree database, 25 min on 12 threads: first route 31 overflows and -49.9 ps; 1,019 slew/long-wire buffers; setup repair to +1.0 ps; hold +0.2 ps against the 10 ps margin; end -1.5 ps from a lane queue's offer_port into a fetch edge buffer's data; incremental routes still congested, count not measured; no detailed route"
+ci-015,2026-12-22,both,ci,2d0e263,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 13 min beside top runs; 6 passed 0 failed
