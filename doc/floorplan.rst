@@ -128,10 +128,15 @@ stacks, and the same probe after the tree read 31 overflows and setup
 -49.9 ps, against 1,744 and -114.3 ps (top-027). The grant across the eight
 boxes is still the worst path.
 
-Each record column's reset copy, which enables the column's FIFO clock gates,
-is held 10 um east of the column's macro group during global placement for
-the same reason. Left free, all four copies moved to the core reset register
-at the centre of the band.
+Each record column's reset copy, and the valid and first-beat registers of
+its two record lanes, enable the column's FIFO clock gates. They are held
+during global placement level with the macros' top, 10 um east of the
+column's macro group, or half way from the group to the tile column's west
+edge where that is farther east (columns 2 and 3). Left free, all four reset
+copies moved to the core reset register at the centre of the band; held only
+beside the group, column 2's copy and column 3's lane registers ended 124 to
+146 um from gates that the placer put half way to the tile column (top-027,
+top-029).
 
 Over a tile the top has only M7, which is vertical, so nothing can turn east
 above the tiles. Every east pin sits on the band's own edge for that reason.

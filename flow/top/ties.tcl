@@ -153,24 +153,37 @@ utl::info FLW 923 "Soft blockages over $channels channels between SRAMs."
 
 source [file join [file dirname [info script]] east_stage.tcl]
 
-# Reset copies of the record columns
-# Each copy enables its column's FIFO clock gates, so it is held 10 um east of the column's
-# macro group, level with the macros' top, for global placement and set free after it with
-# the east end's registers. Left to the placer, all four moved towards the core reset
-# register at the centre of the band, column 0's copy 110 um from its gates (top-019).
-# Above the middle of the group it was still 103 um from them (top-020).
+# Reset copies and lane controls of the record columns
+# Each column's reset copy, and the valid and first-beat registers of its two record lanes,
+# enable the column's FIFO clock gates, so they are held level with the macros' top for global
+# placement and set free after it with the east end's registers. Left to the placer, all four
+# reset copies moved towards the core reset register at the centre of the band, column 0's
+# copy 110 um from its gates (top-019). Above the middle of the group it was still 103 um from
+# them (top-020). They stand 10 um east of the column's macro group, or half way from the
+# group to the tile column's west edge where that is farther east: with column 2's and 3's
+# groups beside the descriptor pair, the gates went half way to the tile column, 124 um from
+# column 2's reset copy and up to 146 um from column 3's lane registers (top-027).
 set reset_y [dbu [expr {$::top_sram_y + $::top_sram_height + 3.0}]]
 set reset_y [lindex [lsort -integer [dict keys $::band_rows]] \
   [lsearch -sorted -integer -bisect [lsort -integer [dict keys $::band_rows]] $reset_y]]
+set held [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^column_reset\[(\d)\]} [plain_name $inst] -> column]} {
+  set name [plain_name $inst]
+  if {![regexp {^column_reset\[(\d)\]} $name -> column] &&
+      ![regexp {^record_column\[(\d)\]\.fifo\.(lower|upper)_in_(valid|data\[103\])\$} $name -> column]} {
     continue
   }
-  set centre [dbu [expr {[lindex $::top_group_x $column] + $::top_group_width + 10.0}]]
+  set group_east [expr {[lindex $::top_group_x $column] + $::top_group_width}]
+  set column_west [expr {$::top_edge + $column * $::top_column_pitch}]
+  set centre [dbu [expr {max($group_east + 10.0, ($group_east + $column_west) / 2.0)}]]
   set width [[$inst getMaster] getWidth]
   set slot [take_slot $reset_y [expr {$centre + $width}] $width [expr {$centre - [dbu 20.0]}]]
   if {$slot eq ""} {
-    utl::error FLW 929 "No room for [plain_name $inst] above column $column's macros."
+    utl::error FLW 929 "No room for $name above column $column's macros."
   }
   fix_at $inst $slot $reset_y
+  dict set held [regsub {_\d+$} $name {}] 1
+}
+if {[dict size $held] != 20} {
+  utl::error FLW 930 "[dict size $held] reset copies and record lane controls found, expected 20."
 }

@@ -21,8 +21,12 @@ overflowed 1,744 times after the tree (top-026). The committed floorplan puts
 columns 2 and 3's macros on either side of the descriptor pair, which widens
 the lane queues' boxes from 24.5 to 34.0 um. After the tree the global route
 then overflows 31 times, and setup on its parasitics reads -49.9 ps before
-repair, against -114.3 ps (top-027), worst on the crossbar's grant across the
-eight lane queues. The revised top is not yet routed in detail. Every open item is in `signoff/pending` with
+repair, against -114.3 ps (top-027). The flow's global-route stage then
+repaired it to -1.5 ps in 25 minutes (top-028), where it had not converged in
+63 minutes before (top-024). Holding the record columns' gate enables beside
+their gates, so that every clock gate meets its reach rule, gave 41 overflows
+and -95.0 ps before repair on the same probe (top-029), worst again on the
+crossbar's grant across the eight lane queues. The revised top is not yet routed in detail. Every open item is in `signoff/pending` with
 its best figure and cause. Each figure below names its run, and
 `runs/runs.csv` gives the commit of each run.
 
@@ -49,10 +53,10 @@ rest on the macros' typical-only model, so they are estimates.
 | tile static IR drop, power | at most 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-018 |
 | tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.36% | tile-018 |
 | block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
-| top setup WNS / TNS, slow | 0 | 0.0 / 0.0 ps after the tree, -49.9 ps / -5.85 ns on global route before repair | top-027 |
-| top global route overflow | 0 | 31 after the tree (1,744 with column 3's macros at the east end) | top-027, top-026 |
-| band, worst vertical cut at global route | at most 70% of free tracks | 54.4% at x 470 um | top-027 |
-| top clock gates within 50 um, enables within 100 um | all | 117 of 117 (116 without the channel, one span 50.8 um) | top-021, top-022 |
+| top setup WNS / TNS, slow | 0 | -2.9 / -2.9 ps after the tree, -95.0 ps / -9.84 ns on global route before repair (top-029); -1.5 / -1.5 ps at the end of the flow's global-route stage on top-027 | top-029, top-028 |
+| top global route overflow | 0 | 41 after the tree (31 in top-027, 1,744 with column 3's macros at the east end) | top-029, top-027, top-026 |
+| band, worst vertical cut at global route | at most 70% of free tracks | 53.9% at x 470 um | top-029 |
+| top clock gates within 50 um, enables within 100 um | all | 117 of 117 (112 before the enables of columns 2 and 3 were held beside their gates) | top-029, top-027 |
 | top's own cells, synthesized | at most 123,000 without buffers and ties | 78,091 with them | rtl-002 |
 | block sign-off, last full run | SIGNOFF PASS | FAIL: setup -309 ps SS, hold -49 ps FF, 66 routing markers, 10 shorts | release-003 (top-012) |
 | flat clock, all registers, slow | skew 100 ps, at most 595 ps | 179.4 ps, 652.9 ps | checks-008 (top-012) |
@@ -61,17 +65,20 @@ rest on the macros' typical-only model, so they are estimates.
 ## Open items
 
 - The revised top must be routed. After the tree its global route overflows
-  31 times (top-027), against 1,744 with column 3's macros at the east end
-  (top-026). The worst band cut needs 54.4% of its free tracks, but 21 cuts
-  in the lane queues' boxes stay above 70% of the router's capacity after
-  its layer adjustments.
-- Setup on global-route parasitics reads -49.9 ps before repair (top-027).
-  The worst paths run from one lane queue's offer through the crossbar's
-  round-robin grant into another queue's offer registers or the fetch edge
-  buffers, a loop across all eight boxes with 70 ps of clock skew between
-  them. In top-024 the repair on such parasitics did not converge in 63
-  minutes. A registered grant would cut the loop; it is an RTL change and
-  has not been made.
+  41 times on the committed flow (top-029; 31 in top-027), against 1,744
+  with column 3's macros at the east end (top-026). The worst band cut needs
+  53.9% of its free tracks, but 22 cuts in the lane queues' boxes stay above
+  70% of the router's capacity after its layer adjustments.
+- The gate check also failed on top-026's placement, which had column 3's
+  macros at the east end: column 1's held gate served registers over
+  65.6 um. It passes on the committed flow (top-029).
+- Setup on global-route parasitics reads -95.0 ps before repair on the
+  committed flow (top-029) and -49.9 ps without the held gate enables
+  (top-027), whose global-route stage ended at -1.5 ps (top-028). The worst
+  paths run from one lane queue's offer through the crossbar's round-robin
+  grant into another queue's registers or the fetch edge buffers, a loop
+  across all eight boxes. A registered grant would cut the loop; it is an
+  RTL change and has not been made.
 - Setup, hold, slew, clock slew, port skew, routing markers, DRC, LVS and the
   flat clock and timing of the block stay open until the top is routed.
   Their last figures (top-012, release-003) are in `signoff/pending`.
