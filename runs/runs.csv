@@ -81,4 +81,4 @@ top-026,2026-12-22,top,cts,9540ffd,-114.3,-8810,-12.2,1744,,,,"committed flow on
 top-027,2026-12-22,top,cts,aaba2da,-49.9,-5854,-9.7,31,,,,"column 2 macros west and column 3 east of the descriptor pair, east end from x 376.1 um, queue boxes 34.0 um wide at 1.6 register widths; after the tree setup 0.0 and hold +8.5 ps; probe: 31 overflows, setup -49.9 ps, worst band cut 0.544 of free tracks at x 470.3 um"
 top-028,2026-12-22,top,grt,aaba2da,-1.5,-1.5,0.2,31,,,,"flow global-route stage on top-027 tree database, 25 min on 12 threads: first route 31 overflows and -49.9 ps; 1,019 slew/long-wire buffers; setup repair to +1.0 ps; hold +0.2 ps against the 10 ps margin; end -1.5 ps from a lane queue's offer_port into a fetch edge buffer's data; incremental routes still congested, count not measured; no detailed route"
 ci-015,2026-12-22,both,ci,2d0e263,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 13 min beside top runs; 6 passed 0 failed
-top-029,2026-12-22,top,cts,this record,-95.0,-9839,-17.7,41,,,,"record column reset copies and lane valid/first-beat registers held half way from macros to tile column during global placement: gate check PASS 117 (top-027 FAIL 5 of 117); after the tree setup -2.9 and hold +7.6 ps; probe 41 overflows, setup -95.0 ps on its parasitics, worst on lane queue 4 grant loop"
+top-029,2026-12-22,top,cts,13a0732,-95.0,-9839,-17.7,41,,,,"record column reset copies and lane valid/first-beat registers held half way from macros to tile column during global placement: gate check PASS 117 (top-027 FAIL 5 of 117); after the tree setup -2.9 and hold +7.6 ps; probe 41 overflows, setup -95.0 ps on its parasitics, worst on lane queue 4 grant loop"
