@@ -82,3 +82,5 @@ top-027,2026-12-22,top,cts,aaba2da,-49.9,-5854,-9.7,31,,,,"column 2 macros west 
 top-028,2026-12-22,top,grt,aaba2da,-1.5,-1.5,0.2,31,,,,"flow global-route stage on top-027 tree database, 25 min on 12 threads: first route 31 overflows and -49.9 ps; 1,019 slew/long-wire buffers; setup repair to +1.0 ps; hold +0.2 ps against the 10 ps margin; end -1.5 ps from a lane queue's offer_port into a fetch edge buffer's data; incremental routes still congested, count not measured; no detailed route"
 ci-015,2026-12-22,both,ci,2d0e263,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 13 min beside top runs; 6 passed 0 failed
 top-029,2026-12-22,top,cts,13a0732,-95.0,-9839,-17.7,41,,,,"record column reset copies and lane valid/first-beat registers held half way from macros to tile column during global placement: gate check PASS 117 (top-027 FAIL 5 of 117); after the tree setup -2.9 and hold +7.6 ps; probe 41 overflows, setup -95.0 ps on its parasitics, worst on lane queue 4 grant loop"
+top-029g,2026-12-22,top,grt,13a0732,-2.4,-2.4,5.8,41,,,,"flow global-route stage on top-029 tree database, 30 min on 12 threads: 1,081 slew/long-wire buffers, setup repair to +0.2 ps, end setup -2.4 ps (grant loop into fetch_edge data) and hold +5.8 ps; slew pins over 320 ps remain (worst 350.7 ps); no detailed route"
+ci-016,2026-12-22,both,ci,150f083,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 14 min beside a top global route; 6 passed 0 failed

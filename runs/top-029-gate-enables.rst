@@ -57,3 +57,13 @@ crossbar's grant loop, not in the record columns whose registers moved; the
 20 held registers shift the placement of the band around them, and the grant
 loop, which crosses all eight boxes, is sensitive to that. The cause of the
 extra 45 ps was not traced further in this run.
+
+The flow's global-route stage (``make top-global-route``, 12 threads) then ran
+on this tree database in 30 minutes. Its repair inserted 1,081 buffers in
+1,038 nets for slew and long wires, took 252 failing setup endpoints to
++0.2 ps, and its hold repair ended at +5.8 ps against the 10 ps margin. At
+the stage's end setup reads -2.4 ps (TNS -2.4 ps), from
+``crossbar.queue[4].lane_queue.offer_valid`` into
+``fetch_edge[1].buffer.data[9]``, and hold +5.8 ps. Pins over the 320 ps slew
+limit remain on the route's parasitics (the worst 350.7 ps at ``_115364_/A``).
+Detailed routing was not started.

@@ -26,7 +26,8 @@ repaired it to -1.5 ps in 25 minutes (top-028), where it had not converged in
 63 minutes before (top-024). Holding the record columns' gate enables beside
 their gates, so that every clock gate meets its reach rule, gave 41 overflows
 and -95.0 ps before repair on the same probe (top-029), worst again on the
-crossbar's grant across the eight lane queues. The revised top is not yet routed in detail. Every open item is in `signoff/pending` with
+crossbar's grant across the eight lane queues. The flow's global-route stage
+repaired that to -2.4 ps with hold at +5.8 ps in 30 minutes. The revised top is not yet routed in detail. Every open item is in `signoff/pending` with
 its best figure and cause. Each figure below names its run, and
 `runs/runs.csv` gives the commit of each run.
 
@@ -53,7 +54,7 @@ rest on the macros' typical-only model, so they are estimates.
 | tile static IR drop, power | at most 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-018 |
 | tile SLVT share, hold buffers | at most 35%, under 8% | 19.2%, 6.36% | tile-018 |
 | block outline | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2) | top-021 |
-| top setup WNS / TNS, slow | 0 | -2.9 / -2.9 ps after the tree, -95.0 ps / -9.84 ns on global route before repair (top-029); -1.5 / -1.5 ps at the end of the flow's global-route stage on top-027 | top-029, top-028 |
+| top setup WNS / TNS, slow | 0 | -2.9 / -2.9 ps after the tree, -95.0 ps / -9.84 ns on global route before repair, -2.4 / -2.4 ps and hold +5.8 ps at the end of the flow's global-route stage | top-029 |
 | top global route overflow | 0 | 41 after the tree (31 in top-027, 1,744 with column 3's macros at the east end) | top-029, top-027, top-026 |
 | band, worst vertical cut at global route | at most 70% of free tracks | 53.9% at x 470 um | top-029 |
 | top clock gates within 50 um, enables within 100 um | all | 117 of 117 (112 before the enables of columns 2 and 3 were held beside their gates) | top-029, top-027 |
