@@ -115,10 +115,15 @@ $(TOP_TILE_MODEL_STAMP): $(TILE_CTS_STAMP)
 	touch $@
 
 # Stages
+# The synthesis step writes its database against a tile Liberty view. Where none exists yet
+# (make signoff from an empty folder, with the tile just past its clock tree), the placed
+# tile's abstract is written for it; its timing does not enter the database.
 $(TOP_PNR_SYNTH_STAMP):
 	rm -f $(TOP_PNR_STAMPS)/*
 	$(TOP_PNR_ORFS) do-yosys-canonicalize do-yosys
 	scripts/order_buffers.py $(TOP_PNR_RESULTS)/1_2_yosys.v
+	ls $(BUILD)/tile/views/tau_tile_slow.lib $(TOP_TILE_MODEL)/tau_tile_slow.lib $(TILE_ABSTRACT)/tau_tile_slow.lib \
+		2>/dev/null | grep -q . || $(MAKE) --no-print-directory tile-abstract
 	$(TOP_PNR_ORFS) do-1_synth
 	cp $(TOP_PNR_RESULTS)/1_2_yosys.v $(TOP_PNR_BUILD)/synth.v
 	mkdir -p $(@D) && touch $@

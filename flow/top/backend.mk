@@ -33,14 +33,16 @@ export TOP_SETUP_REPAIR_MOVES = 60
 # Global routing
 # flow/top/global_route.tcl replaces the stock step and repairs slew, capacitance, long wires,
 # setup and hold on global-route parasitics, since the placement estimates miss the band's
-# detours. Extra congestion iterations cost over two minutes each here, so five are run and
-# the rest is left to the detailed router.
+# detours. Extra congestion iterations cost over two minutes each here. Five left 41
+# overflows on the tree's database of top-029, and the detailed route now starts only with
+# none left (flow/top/global_route.tcl), so up to fifteen are allowed; the router stops at
+# the first iteration without overflow.
 export TOP_GRT_SLEW_MARGIN  = 10
 export TOP_GRT_CAP_MARGIN   = 10
 export TOP_GRT_REPAIR_TNS   = 100
 export TOP_GRT_SETUP_PASSES = 100
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/route_prepare.tcl
-export TOP_GLOBAL_ROUTE_ITERATIONS = 5
+export TOP_GLOBAL_ROUTE_ITERATIONS = 15
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/route_reserve.tcl
 export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/route_release.tcl

@@ -39,6 +39,21 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# Slew and capacitance once more
+# Setup and hold repair resize and add cells after the first pass, and their incremental
+# route changes wires: top-029 ended this stage with pins over the 320 ps slew limit
+# (worst 350.7 ps) although the first pass had none left.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_CAP_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -verbose
+# The incremental route writes no congestion report file, so its own log is kept and read
+# for the overflow total of its final congestion table.
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set final_route_log [utl::teeStringEnd]
+
 estimate_parasitics -global_routing
 puts "After repair on global-route parasitics"
 report_wns -digits 1
@@ -50,3 +65,18 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# Gate to the detailed route: no overflow left and setup within 5% of the period
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $final_route_log -> overflow]} {
+  error "FLW-0941 the final incremental route printed no congestion table"
+}
+if {[regexp {GRT-0115} $final_route_log] && $overflow == 0} {
+  error "FLW-0942 the final incremental route reports congestion with a zero overflow total"
+}
+set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set limit [expr {-0.05 * [get_property [get_clocks clk] period]}]
+puts [format "Gate to the detailed route: overflow %d, setup WNS %.1f ps against %.1f ps" \
+  $overflow $wns $limit]
+if {$overflow > 0 || $wns < $limit} {
+  error "FLW-0940 global route leaves overflow $overflow or setup below 5% of the period; the detailed route does not start"
+}
