@@ -84,3 +84,5 @@ ci-015,2026-12-22,both,ci,2d0e263,,,,,,,,bash .ci/run on a clean clone with an e
 top-029,2026-12-22,top,cts,13a0732,-95.0,-9839,-17.7,41,,,,"record column reset copies and lane valid/first-beat registers held half way from macros to tile column during global placement: gate check PASS 117 (top-027 FAIL 5 of 117); after the tree setup -2.9 and hold +7.6 ps; probe 41 overflows, setup -95.0 ps on its parasitics, worst on lane queue 4 grant loop"
 top-029g,2026-12-22,top,grt,13a0732,-2.4,-2.4,5.8,41,,,,"flow global-route stage on top-029 tree database, 30 min on 12 threads: 1,081 slew/long-wire buffers, setup repair to +0.2 ps, end setup -2.4 ps (grant loop into fetch_edge data) and hold +5.8 ps; slew pins over 320 ps remain (worst 350.7 ps); no detailed route"
 ci-016,2026-12-22,both,ci,150f083,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 14 min beside a top global route; 6 passed 0 failed
+tile-019,2026-12-22,tile,final,7d2150d,10.5,0.0,2.4,0,0,6707.5,46790,"second rebuild from an empty folder (new machine), 61 min to views: SIGNOFF PASS 27; setup +10.5/+111.8/+163.9, hold +11.0/+9.5/+2.4 ps SS/TT/FF; 803 ECO delay cells (777 in tile-018); repeat on the same machine: synthesis and placement identical, clock tree connects pins of 2 nets in another order, 20 nets' global-route guides differ"
+top-030g,2026-12-22,top,grt,5b0cf39,-15.3,-112.6,7.8,0,,,,"global-route stage with up to 15 congestion iterations, a second slew/long-wire pass and the gate (overflow 0, setup within 5%): first route 0 overflow after 11 iterations, -65.4 ps before repair; 281 long-wire buffers in the second pass; gate passed; 36 min on 12 threads"

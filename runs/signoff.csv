@@ -13,18 +13,18 @@ tau_tile,bench_reset_ready_cycles,23
 tau_tile,bench_reset_request_rate_pct,100
 tau_tile,bench_toggle_record_rate_pct,50
 tau_tile,bench_toggle_request_rate_pct,50
-tau_tile,cell_area_um2,6705.88
+tau_tile,cell_area_um2,6707.47
 tau_tile,core_area_um2,11860
 tau_tile,die_area_um2,12345.2
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,2
-tau_tile,hold_slack_ns,0.002844
+tau_tile,hold_slack_ns,0.002371
 tau_tile,period_ns,0.943
-tau_tile,power_mw,15.0866
-tau_tile,setup_slack_ns,0.01076
+tau_tile,power_mw,15.0875
+tau_tile,setup_slack_ns,0.010532
 tau_tile,synth_cells,47924
 tau_tile,timed_endpoints,27298
-tau_tile,wire_length_um,226554
+tau_tile,wire_length_um,226637
 tau_top,bench_ahb_request_rate_pct,98
 tau_top,bench_collide_request_rate_pct,21
 tau_top,bench_first_fetch_cycles,25
