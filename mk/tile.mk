@@ -133,35 +133,7 @@ TILE_ECO_RUN = $(TILE_ORFS_LATE) run
 
 $(TILE_ECO_STAMP): $(TILE_ROUTE_STAMP)
 	rm -f $(TILE_STAMPS)/eco-* $(TILE_STAMPS)/final-* $(TILE_STAMPS)/gds-* $(TILE_STAMPS)/views-*
-	rm -f $(TILE_RESULTS)/5_route_swapped.odb $(TILE_RESULTS)/5_route_eco_routed.odb $(TILE_RESULTS)/5_route_eco_cells.tcl
-	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
-		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		> $(TILE_BUILD)/eco.log 2>&1 || { tail -30 $(TILE_BUILD)/eco.log; exit 1; }
-	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
-		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
-		> $(TILE_BUILD)/eco_apply.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_apply.log; exit 1; }
-	TILE_ECO_INPUT=5_route_swapped.odb \
-		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route_plan.tcl) RUN_LOG_NAME_STEM=5_6_eco_plan \
-		> $(TILE_BUILD)/eco_plan.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_plan.log; exit 1; }
-	rm -f $(TILE_RESULTS)/5_route_eco_access.txt
-	for attempt in 1 2 3; do \
-		TILE_ECO_INPUT=5_route_swapped.odb TILE_ECO_OUTPUT=5_route_eco_routed.odb \
-		TILE_ECO_ACCESS=$(abspath $(TILE_RESULTS))/5_route_eco_access.txt \
-			$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
-			> $(TILE_BUILD)/eco_route_$$attempt.log 2>&1 && break; \
-		tail -30 $(TILE_BUILD)/eco_route_$$attempt.log; \
-		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-			$(TILE_BUILD)/eco_route_$$attempt.log > $(TILE_BUILD)/eco_access_new.txt; \
-		test -s $(TILE_BUILD)/eco_access_new.txt || exit 1; \
-		test $$attempt -lt 3 || exit 1; \
-		cat $(TILE_BUILD)/eco_access_new.txt >> $(TILE_RESULTS)/5_route_eco_access.txt; \
-	done
-	TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
-		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco \
-		> $(TILE_BUILD)/eco_2.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_2.log; exit 1; }
-	TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
-		$(TILE_ECO_RUN) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_9_eco_apply \
-		> $(TILE_BUILD)/eco_apply_2.log 2>&1 || { tail -30 $(TILE_BUILD)/eco_apply_2.log; exit 1; }
+	$(call eco_stage_recipe,$(TILE_ECO_RUN),$(TILE_BUILD),$(TILE_RESULTS),flow/tile/eco_route.tcl)
 	touch $@
 
 $(TILE_FINAL_STAMP): $(TILE_ECO_STAMP)

@@ -1,6 +1,7 @@
 # tau_top: synthesis to placement with the tiles and SRAMs as macros, and early sign-off
 
 include flow/common/dont_use.mk
+include flow/top/eco.mk
 
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_PNR_BUILD   := $(BUILD)/top
@@ -42,7 +43,8 @@ TOP_PNR_CTS_INPUTS   := flow/top/backend.mk flow/top/clock_prepare.tcl flow/top/
 	constraints/tau_top_func.sdc
 TOP_PNR_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_prepare.tcl flow/top/route_reserve.tcl flow/top/route_release.tcl \
 	flow/top/final_report.tcl
-TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl
+TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl flow/tile/eco_route_plan.tcl \
+	flow/tile/eco_route.tcl flow/top/eco_route.tcl flow/top/eco.mk
 
 top_pnr_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 TOP_PNR_SYNTH_HASH     := $(call top_pnr_hash,synth,$(TOP_PNR_SYNTH_INPUTS))
@@ -159,18 +161,16 @@ $(TOP_PNR_ROUTE_STAMP): $(TOP_PNR_CTS_STAMP)
 	cp $(TOP_PNR_RESULTS)/5_route.odb $(TOP_PNR_RESULTS)/5_route_routed.odb
 	touch $@
 
-# Threshold swaps on the routed top
-# The tile's swap scripts serve the top as they are: they time the routed database on
-# extracted wires with the mode SDC, swap flavors on failing setup and hold paths and at
-# slew violators, and write 5_route.odb in a fresh session. No cell moves, so the wires stay.
+# ECO on the routed top
+# The tile's ECO scripts serve the top with the top's settings (flow/top/eco.mk): threshold
+# swaps on extracted wires, then a cell ECO (delay cells for hold, buffers on wide nets) with
+# its own incremental route, then swaps again on the routed result (mk/eco.mk). The route
+# keeps the reserved M7 tracks blocked as the route stage does (flow/top/eco_route.tcl).
+TOP_ECO_RUN = $(TOP_ECO_ENV) $(TOP_PNR_ORFS_LATE) run
+
 $(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
-	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_SDC=$(abspath constraints/tau_top_func.sdc) \
-		$(TOP_PNR_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-		> $(TOP_PNR_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_PNR_BUILD)/eco.log; exit 1; }
-	TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route.odb \
-		$(TOP_PNR_ORFS_LATE) run RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
-		> $(TOP_PNR_BUILD)/eco_apply.log 2>&1 || { tail -30 $(TOP_PNR_BUILD)/eco_apply.log; exit 1; }
+	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl)
 	touch $@
 
 $(TOP_PNR_FINAL_STAMP): $(TOP_PNR_ECO_STAMP)

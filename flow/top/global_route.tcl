@@ -46,6 +46,18 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_CAP_MARGIN) \
   -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_2.rpt
+
+# Setup once more
+# In top-030 the second pass buffered 275 wires over the length limit, some of them on the
+# crossbar's grant paths, and the stage ended at -15.3 ps with no setup repair after it.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_GRT_REPAIR_TNS) \
+  -max_passes $::env(TOP_GRT_SETUP_PASSES) -verbose
+
 # The incremental route writes no congestion report file, so its own log is kept and read
 # for the overflow total of its final congestion table.
 global_route -start_incremental
