@@ -5,7 +5,7 @@
 # pins that it names into 5_route_eco_access.txt and starts the route again from the
 # swapped database with those instances' nets unrouted too, up to three attempts.
 # Arguments: 1 the command that runs a script in the level's flow, 2 the level's build
-# folder, 3 its results folder, 4 the ECO route script.
+# folder, 3 its results folder, 4 the ECO route script, 5 the ECO plan script.
 define eco_stage_recipe
 rm -f $(3)/5_route_swapped.odb $(3)/5_route_eco_routed.odb $(3)/5_route_eco_cells.tcl
 TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
@@ -15,7 +15,7 @@ TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_
 	$(1) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
 	> $(2)/eco_apply.log 2>&1 || { tail -30 $(2)/eco_apply.log; exit 1; }
 TILE_ECO_INPUT=5_route_swapped.odb \
-	$(1) RUN_SCRIPT=$(abspath flow/tile/eco_route_plan.tcl) RUN_LOG_NAME_STEM=5_6_eco_plan \
+	$(1) RUN_SCRIPT=$(abspath $(5)) RUN_LOG_NAME_STEM=5_6_eco_plan \
 	> $(2)/eco_plan.log 2>&1 || { tail -30 $(2)/eco_plan.log; exit 1; }
 rm -f $(3)/5_route_eco_access.txt
 for attempt in 1 2 3; do \

@@ -133,7 +133,7 @@ TILE_ECO_RUN = $(TILE_ORFS_LATE) run
 
 $(TILE_ECO_STAMP): $(TILE_ROUTE_STAMP)
 	rm -f $(TILE_STAMPS)/eco-* $(TILE_STAMPS)/final-* $(TILE_STAMPS)/gds-* $(TILE_STAMPS)/views-*
-	$(call eco_stage_recipe,$(TILE_ECO_RUN),$(TILE_BUILD),$(TILE_RESULTS),flow/tile/eco_route.tcl)
+	$(call eco_stage_recipe,$(TILE_ECO_RUN),$(TILE_BUILD),$(TILE_RESULTS),flow/tile/eco_route.tcl,flow/tile/eco_route_plan.tcl)
 	touch $@
 
 $(TILE_FINAL_STAMP): $(TILE_ECO_STAMP)

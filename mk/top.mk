@@ -44,7 +44,7 @@ TOP_PNR_CTS_INPUTS   := flow/top/backend.mk flow/top/clock_prepare.tcl flow/top/
 TOP_PNR_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_prepare.tcl flow/top/route_reserve.tcl flow/top/route_release.tcl \
 	flow/top/final_report.tcl
 TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl flow/tile/eco_route_plan.tcl \
-	flow/tile/eco_route.tcl flow/top/eco_route.tcl flow/top/eco.mk
+	flow/tile/eco_route.tcl flow/top/eco_route.tcl flow/top/eco_route_plan.tcl flow/top/eco.mk
 
 top_pnr_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 TOP_PNR_SYNTH_HASH     := $(call top_pnr_hash,synth,$(TOP_PNR_SYNTH_INPUTS))
@@ -163,14 +163,15 @@ $(TOP_PNR_ROUTE_STAMP): $(TOP_PNR_CTS_STAMP)
 
 # ECO on the routed top
 # The tile's ECO scripts serve the top with the top's settings (flow/top/eco.mk): threshold
-# swaps on extracted wires, then a cell ECO (delay cells for hold, buffers on wide nets) with
-# its own incremental route, then swaps again on the routed result (mk/eco.mk). The route
-# keeps the reserved M7 tracks blocked as the route stage does (flow/top/eco_route.tcl).
+# swaps on extracted wires, then a cell ECO (delay cells for hold, buffers on wide nets;
+# flow/top/eco_route_plan.tcl adds the band registers fed from tiles) with its own
+# incremental route, then swaps again on the routed result (mk/eco.mk). The route keeps
+# the reserved M7 tracks blocked as the route stage does (flow/top/eco_route.tcl).
 TOP_ECO_RUN = $(TOP_ECO_ENV) $(TOP_PNR_ORFS_LATE) run
 
 $(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
-	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl)
+	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,flow/top/eco_route_plan.tcl)
 	touch $@
 
 $(TOP_PNR_FINAL_STAMP): $(TOP_PNR_ECO_STAMP)

@@ -13,6 +13,12 @@ TOP_ECO_HOLD_TARGET      = 8
 TOP_ECO_SETUP_FLOOR      = 10
 TOP_ECO_PORT_HOLD_TARGET = 3
 
+# Band registers whose worst hold path starts at a tile's output get a delay cell up to this
+# target (ps). The flat check over both levels read them about 29 ps worse than the top's
+# own timing on top-030 (flow/top/eco_route_plan.tcl), so the target is that much over
+# the register target above, rounded up.
+TOP_ECO_TILE_HOLD_TARGET = 40
+
 # Wide nets: in top-030, 14 pins at FF and 10 at SS and TT read over the 320 ps
 # limit, the worst place47188/A at 346 ps and ten B1 pins of one net's loads.
 TOP_ECO_SLEW_TARGET = 280
@@ -31,4 +37,5 @@ TOP_ECO_ENV = TILE_SDC=$(abspath constraints/tau_top_func.sdc) \
 	TILE_ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) TILE_ECO_SLEW_LOADS=$(TOP_ECO_SLEW_LOADS) \
 	TILE_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	TILE_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TILE_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
-	TOP_TILE_ECO_ROUTE=$(abspath flow/tile/eco_route.tcl)
+	TOP_ECO_TILE_HOLD_TARGET=$(TOP_ECO_TILE_HOLD_TARGET) \
+	TOP_TILE_ECO_ROUTE=$(abspath flow/tile/eco_route.tcl) TOP_TILE_ECO_PLAN=$(abspath flow/tile/eco_route_plan.tcl)
