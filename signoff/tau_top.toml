@@ -65,11 +65,19 @@ name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 # Scan
+# The flow's stitch puts a band flop between each core chain's scan_in port and the lower
+# tile's scan_in pin (flow/top/scan_stitch.tcl), so in functional mode that pin sees the
+# flop's output where the RTL connects the port. The tile's RTL reads scan_in nowhere
+# (rtl/tau_tile.v ties scan_out to zero and uses scan_in for nothing), and the tile's
+# sign-off compares its final netlist with that RTL at scan_en = 0 and finds them equal
+# (its rtl check; 12 of 20,360 points rest on random cycles), so the tile's functional
+# outputs do not depend on the pin. The pin is therefore held in the top's comparison, as
+# scan_en is.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_lower_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "plain flops become scan flops after synthesis, and the flow stitches the chains onto scan_in and scan_out"
+reason = "plain flops become scan flops after synthesis, and the flow stitches the chains onto scan_in and scan_out, with a band flop in front of each lower tile's scan_in pin"
 
 # Structure
 [[allow]]
