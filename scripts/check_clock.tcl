@@ -55,6 +55,7 @@ if {$clock eq ""} {
 set arrivals {}
 set block_arrivals {}
 set unclocked {}
+set pin_arrivals {}
 foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
@@ -63,6 +64,7 @@ foreach pin [all_registers -clock $clock -clock_pins] {
         continue
     }
     lappend arrivals $arrival
+    lappend pin_arrivals [list $arrival [get_full_name $pin]]
     # A register inside a block instance has that instance's name before the
     # first divider of its own name; every pin name has a divider.
     set register [get_full_name [get_cells -of_objects $pin]]
@@ -94,6 +96,21 @@ foreach {check kind} {setup max hold min} {
     set total [total_negative_slack -$kind]
     result [expr {$worst >= 0.0}] "$check $corner" [format "WNS %+.1f ps, TNS %.1f ps" $worst $total]
 }
+
+# Where the figures come from, for the log: the earliest and latest register
+# clock pins, and the worst endpoints of each check
+set sorted [lsort -real -index 0 $pin_arrivals]
+puts "Earliest register clock pins"
+foreach entry [lrange $sorted 0 9] {
+    puts [format "  %.1f ps %s" {*}$entry]
+}
+puts "Latest register clock pins"
+foreach entry [lrange $sorted end-9 end] {
+    puts [format "  %.1f ps %s" {*}$entry]
+}
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -digits 1
 
 if {$failures} {
     puts "check_clock $corner: FAIL ($failures)"
