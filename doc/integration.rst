@@ -38,8 +38,8 @@ read-back record  ``readback.txt``                              ``flow/handoff/r
 
 The block's netlist names ``tau_tile`` as a hard macro and leaves out its
 contents, so the block's folder also holds a copy of the tile's netlist. The
-block's GDS contains the tile's layout, which the flow merges in. In top-012,
-202 of the 204 cells under ``tau_tile`` hold every shape twice, because the
+block's GDS contains the tile's layout, which the flow merges in. In top-030,
+206 of the 208 cells under ``tau_tile`` hold every shape twice, because the
 merge takes the kit's cells from the kit's GDS and again from the tile's. The
 two copies coincide.
 
@@ -58,7 +58,7 @@ the slow one apart from its date.
 The tile's abstract covers every layer that the tile uses. The block's
 abstract keeps the real shapes on every layer instead, because the GPU routes
 over the block on the free M7 tracks (`Reserved M7 tracks`_). That makes a
-LEF of 141 MB for top-012.
+LEF of 189 MB for top-030.
 
 All four SDC files source the sign-off tool's helper ``/opt/signoff/sdc.tcl``
 and take every port delay relative to ``at_mean_arrival clk`` (or ``hclk``).
@@ -76,12 +76,16 @@ OpenSTA and KLayout and fails on any check that fails or does not finish.
 ``readback.txt`` records what each check read and which files no check read
 (the shift-mode SDC files and the pin tables). The timing sessions compare the
 worst slack with the flow's final report. The run of ``make handoff`` on
-the layouts of tile-013 and top-012 gave the rows of those runs, and the
-tile's parts of it on the layouts of tile-016 and tile-018 gave those runs' rows.
+the layouts of tile-019 and top-030 gave the rows of those runs; the earlier
+rows come from the same goal on earlier layouts.
 
 ==============  ===========  =========  =========  ==========
 level           slack        read-back  flow       difference
 ==============  ===========  =========  =========  ==========
+tile-019        setup, slow  10.5 ps    10.5 ps    0.0 ps
+tile-019        hold, fast   2.4 ps     2.4 ps     0.0 ps
+top-030         setup, slow  -20.0 ps   -20.0 ps   0.0 ps
+top-030         hold, fast   -7.4 ps    -7.4 ps    0.0 ps
 tile-018        setup, slow  10.8 ps    10.1 ps    +0.7 ps
 tile-018        hold, fast   2.8 ps     2.8 ps     0.0 ps
 tile-016        setup, slow  10.3 ps    10.3 ps    0.0 ps
@@ -112,11 +116,13 @@ Requests and scan enter on the south edge. The fetch and record ports leave on
 the east edge of the band, on M4 and M6 slots merged by height and filled from
 the south, fetch ports 0 to 7 first and then record columns 0 to 3, each port
 as valid, ready and data. The AHB-Lite slave is centred on the band's west
-edge. The table below gives the pin centres along each edge. The south rows
-were read from the floorplan database of top-027, the others computed from
-the rules of the pin script for the same outline. Positions run along x on the south edge and along y on the east
-and west edges. The pin order file that ``make handoff`` writes is the
-reference.
+edge. The table below gives the pin centres along each edge, by group.
+Positions run along x on the south edge and along y on the east and west
+edges. The ranges of the core chain groups and of fetch ports 0 and 7 and
+record columns 0 and 3 were compared with the pin order that ``make handoff``
+wrote from the final database of top-030 (``tau_top_pins.txt``), and the
+other rows with its table by bus (``tau_top_pins.rst``); they agree. That
+file is the reference.
 
 =====  =======  ==============================================================  ==========  ==========
 edge   layers   pins, in order                                                  from (um)   to (um)
@@ -191,13 +197,13 @@ parent's grid must hold the block's M7 pins at nominal.
 ============  =====================  =====  =====  =====================
 level         fed at                 VDD    VSS    run
 ============  =====================  =====  =====  =====================
-tile          its M6 pins            0.33%  0.35%  tile-018
-block         its M7 pins            1.01%  1.11%  release-003 (top-012)
+tile          its M6 pins            0.33%  0.35%  tile-019
+block         its M7 pins            0.99%  1.09%  top-030
 ============  =====================  =====  =====  =====================
 
-The workload power behind these drops is 15.09 mW per tile at TT (tile-018)
-and 267.4 mW for the block at TT (release-003), which counts 2 mW for each
-SRAM macro.
+The workload power behind these drops is 15.09 mW per tile at TT (tile-019)
+and 159.9 mW for the block at TT (top-030), which counts 2 mW for each
+SRAM macro and each tile's power as its Liberty view states it.
 
 
 Clocks and resets
@@ -214,9 +220,9 @@ clock      edge   period (func)   period        domain
 The two clocks are asynchronous and must not be balanced against each other.
 The constraints take an uncertainty of 28 ps for setup and 8 ps for hold. The
 clock tree is inside the block. Its targets are an insertion delay of at most
-595 ps and a skew of 100 ps over every register of tiles and top. On top-012
-the latest register arrived at 652.9 ps at the slow corner, with a skew of
-179.4 ps (checks-008).
+595 ps and a skew of 100 ps over every register of tiles and top. On top-030
+the latest register arrived at 592.6 ps at the slow corner, with a skew of
+132.7 ps (``make checks-clock``), so the skew target is not met.
 
 ``rst_n`` resets the core domain. It is asynchronous and active low, and three
 flip-flops on ``clk`` synchronize it inside the block. The constraints bound
@@ -348,21 +354,18 @@ drop.
 Sign-off status
 ---------------
 
-The tile is signed off. Its layout of tile-018 gave SIGNOFF PASS. That layout
-was rebuilt from an empty build folder in a clean checkout, on the flow with
-every thread count pinned and a synthesis that does not depend on the
-checkout's folder. Its worst hold is +2.8 ps at the fast corner, on the scan
-feedthrough port ``ft_scan_out[0]``. Earlier, tile-016 and tile-013 gave SIGNOFF PASS, and the full run
-release-003 confirmed tile-013 with the same figures. The block is not signed
-off. Release-003 gave SIGNOFF FAIL for its layout of top-012. The open items
-stand in ``signoff/pending`` with their figures, among them setup at -309 ps
-at the slow corner, hold at -49 ps at the fast corner, clock slew, slew on 324
-pins, 66 routing markers and 10 LVS shorts. The flat timing and clock checks
-across both levels also failed (checks-008).
+The tile is signed off. Its layout of tile-019, a rebuild from an empty build
+folder, gave SIGNOFF PASS, as tile-018, tile-016 and tile-013 did before. Its
+worst hold is +2.4 ps at the fast corner, on the scan feedthrough port
+``ft_scan_out[0]``, and +7.5 ps at register inputs.
 
-After release-003 the block's east side and floorplan were redesigned. The
-east ports gained edge buffers and registered transport, the record macros of
-column 3 moved west, and the band grew to 89.1 um, which gives the outline of
-586.27 x 284.85 um. That layout has not yet been routed or signed off, so ``make handoff`` has
-no block views of it. The tile's views of tile-018 were written and read back
-(``build/handoff/tau_tile``).
+The block is not signed off. Its first detailed route after the redesign of
+its east side and floorplan (top-030) gave SIGNOFF FAIL with these items
+open, each in ``signoff/pending`` with its figures: setup -20.0 ps at the slow
+corner on 72 endpoints, hold -10.4 ps at the slow corner on band registers fed
+from a lower tile, slew over 320 ps on 10 to 14 pins, port skew 50.7 ps
+against 47.2 ps at the slow corner, and one routing marker at the east edge.
+DRC and LVS pass. Across both levels the flat check reads a clock skew of
+132.7 ps against 100 ps and hold -39.4 ps at the slow corner (top-030). The
+block's views in ``build/handoff/tau_top`` are written from that layout and
+are not signed off.

@@ -86,3 +86,7 @@ top-029g,2026-12-22,top,grt,13a0732,-2.4,-2.4,5.8,41,,,,"flow global-route stage
 ci-016,2026-12-22,both,ci,150f083,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 14 min beside a top global route; 6 passed 0 failed
 tile-019,2026-12-22,tile,final,7d2150d,10.5,0.0,2.4,0,0,6707.5,46790,"second rebuild from an empty folder (new machine), 61 min to views: SIGNOFF PASS 27; setup +10.5/+111.8/+163.9, hold +11.0/+9.5/+2.4 ps SS/TT/FF; 803 ECO delay cells (777 in tile-018); repeat on the same machine: synthesis and placement identical, clock tree connects pins of 2 nets in another order, 20 nets' global-route guides differ"
 top-030g,2026-12-22,top,grt,5b0cf39,-15.3,-112.6,7.8,0,,,,"global-route stage with up to 15 congestion iterations, a second slew/long-wire pass and the gate (overflow 0, setup within 5%): first route 0 overflow after 11 iterations, -65.4 ps before repair; 281 long-wire buffers in the second pass; gate passed; 36 min on 12 threads"
+top-030,2026-12-22,top,final,5b0cf39,-20.0,-361,-10.4,0,0,16721.4,102362,"first detailed route of the revised top: 27 min, 0 router violations; threshold-swap ECO; SIGNOFF FAIL (20 passed; open slack, electrical, clocks port skew 50.7 ps, routing 1 marker; equiv and rtl fail on lower tiles' scan_in pins, fixed in the configuration; lvs passes); clock slew 50.0 ps at TT; IR 0.99/1.09%; 159.9 mW"
+checks-009,2026-12-22,both,final,d9e0a0d,-20.0,-125.7,-39.4,,,,,"make checks on top-030 with tile-019: 8 of 9 steps pass; checks-clock fails: flat skew 132.7 ps slow (103.9 fast), insertion 592.6 ps (met), hold -39.4 ps slow and -23.2 ps fast at fetch_lane[2] registers fed from u_tile_lower_2; make checks-bad passes"
+throughput-002,2026-12-22,both,netlist simulation,d9e0a0d,,,,,,,,"make throughput on the final netlists of top-030 and tile-019: request 100%, record 100%, first fetch 26 cycles"
+handoff-002,2026-12-22,both,handoff,d9e0a0d,-20.0,,-7.4,,,,,"make handoff on tile-019 and top-030: every view of both levels written and read back; block read-back equals the final report (setup -20.0 ps slow, hold -7.4 ps fast)"

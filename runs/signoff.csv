@@ -25,22 +25,30 @@ tau_tile,setup_slack_ns,0.010532
 tau_tile,synth_cells,47924
 tau_tile,timed_endpoints,27298
 tau_tile,wire_length_um,226637
+tau_top,bench_after_reset_record_rate_pct,100
+tau_top,bench_after_reset_request_rate_pct,100
 tau_top,bench_ahb_request_rate_pct,98
 tau_top,bench_collide_request_rate_pct,21
-tau_top,bench_first_fetch_cycles,25
+tau_top,bench_first_fetch_cycles,26
+tau_top,bench_held_records,128
+tau_top,bench_hold_record_rate_pct,100
+tau_top,bench_hold_request_rate_pct,100
 tau_top,bench_record_rate_pct,100
 tau_top,bench_request_rate_pct,100
+tau_top,bench_reset_ready_cycles,23
 tau_top,bench_reset_request_rate_pct,100
-tau_top,cell_area_um2,11840
-tau_top,core_area_um2,157224
-tau_top,die_area_um2,159085
+tau_top,bench_toggle_record_rate_pct,50
+tau_top,bench_toggle_request_rate_pct,50
+tau_top,cell_area_um2,16721.4
+tau_top,core_area_um2,165109
+tau_top,die_area_um2,167000
 tau_top,excepted_endpoints,1544
 tau_top,exceptions,16
-tau_top,hold_slack_ns,-0.048984
+tau_top,hold_slack_ns,-0.010406
 tau_top,max_delays_ns,0.943
 tau_top,period_ns,0.943
-tau_top,power_mw,267.439
-tau_top,setup_slack_ns,-0.309099
-tau_top,synth_cells,50735
-tau_top,timed_endpoints,76296
-tau_top,wire_length_um,1.28279e+06
+tau_top,power_mw,159.929
+tau_top,setup_slack_ns,-0.020017
+tau_top,synth_cells,78673
+tau_top,timed_endpoints,101294
+tau_top,wire_length_um,1.44723e+06

@@ -79,3 +79,137 @@ buffers into ``fetch_edge[3].buffer.data[4]`` (-15.3 ps). No setup repair runs
 after the second pass. The gate read::
 
     Gate to the detailed route: overflow 0, setup WNS -15.3 ps against -47.2 ps
+
+Detailed route
+--------------
+
+The gate passed, so the stage went on to the detailed route (12 threads,
+12 iterations at most). It ended with no violation after its eighth
+iteration, in 27 minutes::
+
+    violations after each iteration: 47096, 9427, 7810, 379, 25, 6, 2, 2, 0
+
+The whole route stage, global route and repair included, took 65 minutes
+(21:46 to 22:51). top-010, on the first floorplan, took 191 minutes for the
+detailed route alone.
+
+ECO and final database
+----------------------
+
+The top's ECO stage of commit 5b0cf39 swaps threshold flavors only. On its
+own extraction it read setup -89.1 ps and hold -17.7 ps before the swaps; it
+swapped 5 slew drivers, 1,242 cells on setup paths and 110 on hold paths.
+The final report (``6_report.log``) then read::
+
+    wns max -20.0
+    tns max -669.1
+    worst slack max -20.0
+    worst slack min -10.4
+
+The session's own figure after its swaps, -1,177.9 ps, does not match the
+final report on the same swaps and was not traced.
+
+The worst setup path is again the crossbar's grant loop,
+``crossbar.queue[0].lane_queue.offer_valid`` into
+``fetch_edge[0].buffer.data[37]`` (-20.0 ps), and the next ones come from
+``rec_ready[1]`` into ``record_column[1].edge_buffer`` (-19.0 ps), whose path
+carries a hold buffer of 65 ps and whose registers see their clock at
+469.1 ps against the port's 554.5 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/tau_top.toml -j 12 --record`` ran in the clone on
+this layout (23:02 to 23:48), beside the own checks and the hand-off::
+
+    SIGNOFF FAIL tau_top (not signed off): 20 passed; failed: equiv, rtl, lvs, levels; open: routing, slack, clocks, electrical
+
+===================  ==========================================================================
+check                result on top-030
+===================  ==========================================================================
+slack                setup -20.0 ps at SS (72 of 49,303 endpoints, 361 ps in all), +141.9 ps
+                     at TT, +210.3 ps at FF; hold -10.4 / -6.6 / -7.4 ps at SS / TT / FF
+                     (17 / 13 / 24 endpoints), all band registers of ``fetch_lane[2]``
+                     fed from ``u_tile_lower_2``'s ``fetch_data`` pins
+electrical           slew over 320 ps on 10 pins at SS and TT, 14 at FF (worst 346 ps at FF,
+                     ``place47188/A``); capacitance passes
+clocks               clock slew 50.0 ps at TT (limit 60, passes); port skew 50.7 ps at SS
+                     against 47.2 ps (33 of 2,494 port registers, the worst
+                     ``feeder.r1_coord[22]`` at 463.1 ps against the mean 513.8 ps); 38.2 and
+                     31.3 ps at TT and FF
+routing              one marker, a corner spacing on M4 between VDD and the pin of
+                     ``rec_data[363]`` at (584.834, 51.057) um
+drc                  passes: no judged marker in 343 of 1,711 windows
+lvs                  passes; it fails only on its pending row, now removed
+equiv, rtl           fail on the 16 ``scan_in`` pins of the lower tiles, which the scan
+                     stitch drives from a band flop where the RTL connects the port (below)
+levels               fails in the clone only, whose build folder holds no sign-off run of
+                     the tile; the tile's run of tile-019 is in the checkout's build folder
+ir, power            0.99% VDD, 1.09% VSS (limit 1.5%); 159.9 mW on the workload at TT
+size, goals          72,889 cells (limit 123,000); die 586.27 x 284.85 um (167,000 um2,
+                     goal 168,000); utilisation 72.6%
+===================  ==========================================================================
+
+Against the last full sign-off of a routed top (release-003 on top-012):
+setup -309 to -20.0 ps, hold at FF -49 to -7.4 ps, slew pins 324 to 10 at
+SS, clock slew 341.4 to 50.0 ps, port skew 62.8 to 50.7 ps, routing markers
+66 to 1, LVS shorts 10 to 0.
+
+Scan pins of the lower tiles in the comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since top-024 the stitch puts a band flop between each core chain's
+``scan_in`` port and the lower tile's ``scan_in`` pin, so that functional
+mode times the pin from a register. In functional mode the pin then sees
+that flop's output, where the RTL connects the port, and both comparisons
+flag the 16 pins. The tile's RTL reads ``scan_in`` nowhere, and the tile's
+own sign-off finds its final netlist equal to that RTL at ``scan_en = 0``.
+``signoff/tau_top.toml`` now holds the pins at 0 in the comparison, as it
+holds ``scan_en``. ``signoff run signoff/tau_top.toml --only equiv,rtl -j 4``
+with that entry, on this layout::
+
+    PASS  equiv        6 of 6 items passed, 42 s
+            note: compared only with scan_en = 0, u_tile_lower_*/scan_in* = 0
+    PASS  rtl          6 of 6 items passed, 113 s
+
+Listing the pins under the entry's ``ports`` instead was refused by the
+tool (``u_tile_lower_*/scan_in* matches no port of the final netlist``).
+
+Own checks and hand-off
+-----------------------
+
+``make checks`` on this layout: 8 of 9 steps passed (four-state runs, both
+scan shifts, cell checks of both levels, floorplan, band cuts, gate check);
+``checks-clock`` failed::
+
+    PASS insertion delay slow: latest 592.6 ps over 74749 registers, 52456 of them in 8 block instances (latest 582.2 ps), limit 595 ps
+    FAIL clock skew slow: 132.7 ps from 459.8 to 592.6 ps, limit 100 ps
+    FAIL setup slow: WNS -20.0 ps, TNS -125.7 ps
+    FAIL hold slow: WNS -39.4 ps, TNS -1559.1 ps
+    FAIL clock skew fast: 103.9 ps from 304.0 to 407.9 ps, limit 100 ps
+    PASS setup fast: WNS +208.9 ps, TNS 0.0 ps
+    FAIL hold fast: WNS -23.2 ps, TNS -923.4 ps
+
+The check now also writes the earliest and latest register clock pins and
+the worst endpoints to its log. The earliest are in ``u_tile_upper_0``
+(459.8 ps), the latest in the feeder and the lane queues (592.6 ps), and the
+worst hold endpoints are the same ``fetch_lane[2]`` registers that sign-off
+reads at -10.4 ps through the tile's Liberty view, here at -39.4 ps
+(``stage_data[0][25]``) and -37.8 ps (``stage_data[0][5]``, -10.4 ps in
+sign-off). The check reads the final SPEF of each level for both corners; run
+by hand on the hand-off's slow SPEF of each level, it gave the same slow
+figures.
+
+``make checks-bad`` passed. ``make throughput`` on the final netlists of this
+top and tile-019::
+
+    PASS request_rate_pct: 100%, at least 100%
+    PASS record_rate_pct: 100%, at least 100%
+    PASS first_fetch_cycles: 26 cycles, at most 28 cycles
+
+``make handoff`` wrote and read back the views of both levels; the block's
+read-back matched the final report (setup -20.0 ps at slow, hold -7.4 ps at
+fast) and found the tile placed 8 times in the block's GDS, each of its 208
+cells equal to the tile's own GDS.
+
+The layout is ``runs/top-030-routed.png``, drawn by ``make top-picture``.
