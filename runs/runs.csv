@@ -90,3 +90,4 @@ top-030,2026-12-22,top,final,5b0cf39,-20.0,-361,-10.4,0,0,16721.4,102362,"first 
 checks-009,2026-12-22,both,final,d9e0a0d,-20.0,-125.7,-39.4,,,,,"make checks on top-030 with tile-019: 8 of 9 steps pass; checks-clock fails: flat skew 132.7 ps slow (103.9 fast), insertion 592.6 ps (met), hold -39.4 ps slow and -23.2 ps fast at fetch_lane[2] registers fed from u_tile_lower_2; make checks-bad passes"
 throughput-002,2026-12-22,both,netlist simulation,d9e0a0d,,,,,,,,"make throughput on the final netlists of top-030 and tile-019: request 100%, record 100%, first fetch 26 cycles"
 handoff-002,2026-12-22,both,handoff,d9e0a0d,-20.0,,-7.4,,,,,"make handoff on tile-019 and top-030: every view of both levels written and read back; block read-back equals the final report (setup -20.0 ps slow, hold -7.4 ps fast)"
+ci-017,2026-12-23,both,ci,ca1ba85,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 12 min beside the top-031 route; 6 passed 0 failed

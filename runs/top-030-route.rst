@@ -200,6 +200,34 @@ sign-off). The check reads the final SPEF of each level for both corners; run
 by hand on the hand-off's slow SPEF of each level, it gave the same slow
 figures.
 
+Where the flat skew comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An OpenROAD session on this layout's database and final SPEF listed the
+clock arrival at the slow corner by group (``arrival_max_rise`` at register
+clock pins and at the tiles' ``clk`` pins):
+
+=======================  =========  ======================================
+group                    registers  arrival (ps), min / mean / max
+=======================  =========  ======================================
+crossbar                 8,990      521.4 / 557.5 / 592.5
+record columns           7,296      481.3 / 544.4 / 591.8
+feeder                   3,938      496.1 / 540.7 / 592.6
+fetch edge buffers       1,584      544.0 / 549.9 / 555.9
+fetch lanes              424        521.2 / 565.2 / 592.3
+=======================  =========  ======================================
+
+The tiles' ``clk`` pins arrive from 272.0 ps (``u_tile_upper_0``) to
+351.6 ps (``u_tile_lower_3``): 307.1, 313.4, 307.8 and 351.6 ps for the lower
+tiles of columns 0 to 3, and 272.0, 281.4, 340.1 and 315.4 ps for the upper
+ones. The clock tree stage balanced each tile's feed chain against the band
+on placement estimates, which put all eight tiles at 516.9 to 528.2 ps with
+the tile's insertion delay added. On the routed wires the feeds spread over
+80 ps, and the band's own registers over 111 ps. The feeds that reach the
+upper tiles run up the channels between the tile columns. A balance of the
+feed chains and the band's column branches on routed wires is the next step;
+it has not been made.
+
 ``make checks-bad`` passed. ``make throughput`` on the final netlists of this
 top and tile-019::
 
