@@ -6,17 +6,16 @@
 # swapped database with those instances' nets unrouted too, up to three attempts.
 # Arguments: 1 the command that runs a script in the level's flow, 2 the level's build
 # folder, 3 its results folder, 4 the ECO route script, 5 the ECO plan script.
+# One step: 1 the run command, 2 the build folder, 3 the step's variables, 4 its script,
+# 5 its log stem, 6 the name of its log in the build folder.
+eco_step = $(3) $(1) RUN_SCRIPT=$(abspath $(4)) RUN_LOG_NAME_STEM=$(5) \
+	> $(2)/$(6).log 2>&1 || { tail -30 $(2)/$(6).log; exit 1; }
+
 define eco_stage_recipe
 rm -f $(3)/5_route_swapped.odb $(3)/5_route_eco_routed.odb $(3)/5_route_eco_cells.tcl
-TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
-	$(1) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	> $(2)/eco.log 2>&1 || { tail -30 $(2)/eco.log; exit 1; }
-TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb \
-	$(1) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
-	> $(2)/eco_apply.log 2>&1 || { tail -30 $(2)/eco_apply.log; exit 1; }
-TILE_ECO_INPUT=5_route_swapped.odb \
-	$(1) RUN_SCRIPT=$(abspath $(5)) RUN_LOG_NAME_STEM=5_6_eco_plan \
-	> $(2)/eco_plan.log 2>&1 || { tail -30 $(2)/eco_plan.log; exit 1; }
+$(call eco_step,$(1),$(2),TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb,flow/tile/eco.tcl,5_4_eco,eco)
+$(call eco_step,$(1),$(2),TILE_ECO_INPUT=5_route_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps.tcl TILE_ECO_OUTPUT=5_route_swapped.odb,flow/tile/eco_apply.tcl,5_5_eco_apply,eco_apply)
+$(call eco_step,$(1),$(2),TILE_ECO_INPUT=5_route_swapped.odb,$(5),5_6_eco_plan,eco_plan)
 rm -f $(3)/5_route_eco_access.txt
 for attempt in 1 2 3; do \
 	TILE_ECO_INPUT=5_route_swapped.odb TILE_ECO_OUTPUT=5_route_eco_routed.odb \
@@ -30,10 +29,6 @@ for attempt in 1 2 3; do \
 	test $$attempt -lt 3 || exit 1; \
 	cat $(2)/eco_access_new.txt >> $(3)/5_route_eco_access.txt; \
 done
-TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
-	$(1) RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco \
-	> $(2)/eco_2.log 2>&1 || { tail -30 $(2)/eco_2.log; exit 1; }
-TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb \
-	$(1) RUN_SCRIPT=$(abspath flow/tile/eco_apply.tcl) RUN_LOG_NAME_STEM=5_9_eco_apply \
-	> $(2)/eco_apply_2.log 2>&1 || { tail -30 $(2)/eco_apply_2.log; exit 1; }
+$(call eco_step,$(1),$(2),TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb,flow/tile/eco.tcl,5_8_eco,eco_2)
+$(call eco_step,$(1),$(2),TILE_ECO_INPUT=5_route_eco_routed.odb TILE_ECO_SWAPS=5_route_eco_swaps_2.tcl TILE_ECO_OUTPUT=5_route.odb,flow/tile/eco_apply.tcl,5_9_eco_apply,eco_apply_2)
 endef
