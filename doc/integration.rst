@@ -76,7 +76,7 @@ OpenSTA and KLayout and fails on any check that fails or does not finish.
 ``readback.txt`` records what each check read and which files no check read
 (the shift-mode SDC files and the pin tables). The timing sessions compare the
 worst slack with the flow's final report. The run of ``make handoff`` on
-the layouts of tile-019 and top-030 gave the rows of those runs; the earlier
+the layouts of tile-019, top-030 and top-031 gave the rows of those runs; the earlier
 rows come from the same goal on earlier layouts.
 
 ==============  ===========  =========  =========  ==========
@@ -84,6 +84,8 @@ level           slack        read-back  flow       difference
 ==============  ===========  =========  =========  ==========
 tile-019        setup, slow  10.5 ps    10.5 ps    0.0 ps
 tile-019        hold, fast   2.4 ps     2.4 ps     0.0 ps
+top-031         setup, slow  -12.4 ps   -17.8 ps   +5.4 ps
+top-031         hold, fast   6.5 ps     6.5 ps     0.0 ps
 top-030         setup, slow  -20.0 ps   -20.0 ps   0.0 ps
 top-030         hold, fast   -7.4 ps    -7.4 ps    0.0 ps
 tile-018        setup, slow  10.8 ps    10.1 ps    +0.7 ps
@@ -198,12 +200,12 @@ parent's grid must hold the block's M7 pins at nominal.
 level         fed at                 VDD    VSS    run
 ============  =====================  =====  =====  =====================
 tile          its M6 pins            0.33%  0.35%  tile-019
-block         its M7 pins            0.99%  1.09%  top-030
+block         its M7 pins            0.98%  1.08%  top-031
 ============  =====================  =====  =====  =====================
 
 The workload power behind these drops is 15.09 mW per tile at TT (tile-019)
-and 159.9 mW for the block at TT (top-030), which counts 2 mW for each
-SRAM macro and each tile's power as its Liberty view states it.
+and 280.7 mW for the block at TT (top-031), which counts 2 mW for each
+SRAM macro and each tile at its own sign-off run's 15.09 mW.
 
 
 Clocks and resets
@@ -220,9 +222,9 @@ clock      edge   period (func)   period        domain
 The two clocks are asynchronous and must not be balanced against each other.
 The constraints take an uncertainty of 28 ps for setup and 8 ps for hold. The
 clock tree is inside the block. Its targets are an insertion delay of at most
-595 ps and a skew of 100 ps over every register of tiles and top. On top-030
-the latest register arrived at 592.6 ps at the slow corner, with a skew of
-132.7 ps (``make checks-clock``), so the skew target is not met.
+595 ps and a skew of 100 ps over every register of tiles and top. On top-031
+the latest register arrived at 594.1 ps at the slow corner, with a skew of
+134.5 ps (``make checks-clock``), so the skew target is not met.
 
 ``rst_n`` resets the core domain. It is asynchronous and active low, and three
 flip-flops on ``clk`` synchronize it inside the block. The constraints bound
@@ -359,13 +361,11 @@ folder, gave SIGNOFF PASS, as tile-018, tile-016 and tile-013 did before. Its
 worst hold is +2.4 ps at the fast corner, on the scan feedthrough port
 ``ft_scan_out[0]``, and +7.5 ps at register inputs.
 
-The block is not signed off. Its first detailed route after the redesign of
-its east side and floorplan (top-030) gave SIGNOFF FAIL with these items
-open, each in ``signoff/pending`` with its figures: setup -20.0 ps at the slow
-corner on 72 endpoints, hold -10.4 ps at the slow corner on band registers fed
-from a lower tile, slew over 320 ps on 10 to 14 pins, port skew 50.7 ps
-against 47.2 ps at the slow corner, and one routing marker at the east edge.
-DRC and LVS pass. Across both levels the flat check reads a clock skew of
-132.7 ps against 100 ps and hold -39.4 ps at the slow corner (top-030). The
-block's views in ``build/handoff/tau_top`` are written from that layout and
-are not signed off.
+The block is not signed off. Its layout of top-031, the first with the cell
+ECO on the routed top, leaves two items open in ``signoff/pending``: setup
+-12.6 ps at the slow corner on 42 input paths into port registers, and port
+skew 51.1 ps against 47.2 ps at the slow corner. Hold, slew, capacitance,
+routing, DRC and LVS pass. Across both levels the flat check meets setup and
+hold at both corners but reads a clock skew of 134.5 ps against 100 ps at the
+slow corner (top-031). The block's views in ``build/handoff/tau_top`` are
+written from that layout and are not signed off.

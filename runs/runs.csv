@@ -91,3 +91,7 @@ checks-009,2026-12-22,both,final,d9e0a0d,-20.0,-125.7,-39.4,,,,,"make checks on 
 throughput-002,2026-12-22,both,netlist simulation,d9e0a0d,,,,,,,,"make throughput on the final netlists of top-030 and tile-019: request 100%, record 100%, first fetch 26 cycles"
 handoff-002,2026-12-22,both,handoff,d9e0a0d,-20.0,,-7.4,,,,,"make handoff on tile-019 and top-030: every view of both levels written and read back; block read-back equals the final report (setup -20.0 ps slow, hold -7.4 ps fast)"
 ci-017,2026-12-23,both,ci,ca1ba85,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 12 min beside the top-031 route; 6 passed 0 failed
+top-031,2026-12-23,top,final,2879844,-12.6,-185,6.5,0,0,16767.0,103007,"setup repair after the second slew pass (GRT end +0.8 ps, 0 overflow); DRT 32 min, 0 violations; tile's cell ECO on the routed top: 1,245+73 swaps, 38 slew buffers, 357+244 delay cells, ECO route retried once after DRT-1231 and clean; sign-off: setup -12.6 ps SS (42 input paths into early port registers), hold, slew, routing, DRC, LVS, equiv, rtl, levels pass; port skew 51.1 ps SS"
+checks-010,2026-12-23,both,final,412e515,4.4,0.0,13.4,,,,,"make checks on top-031 with tile-019: 8 of 9 steps pass; checks-clock fails on skew alone (134.5 ps slow, 105.0 ps fast; insertion 594.1 ps); flat setup +4.4/+189.6 ps and hold +13.4/+6.5 ps slow/fast"
+throughput-003,2026-12-23,both,netlist simulation,412e515,,,,,,,,"make throughput on the final netlists of top-031 and tile-019: request 100%, record 100%, first fetch 26 cycles"
+handoff-003,2026-12-23,both,handoff,412e515,-12.4,,6.5,,,,,"make handoff on tile-019 and top-031: every view of both levels written and read back; block setup -12.4 ps slow (flow report -17.8), hold +6.5 ps fast"

@@ -12,14 +12,16 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 
 **Status.** The tile is signed off: `signoff run signoff/tau_tile.toml` gives
 SIGNOFF PASS on the layout of tile-019, a rebuild from an empty build folder.
-The block is **not signed off**. Its first detailed route after the redesign
-of its east side and floorplan (top-030) gives SIGNOFF FAIL, with setup
--20.0 ps and hold -10.4 ps at the slow corner, 10 to 14 slew pins, port skew
-50.7 ps against 47.2 ps and one routing marker open; DRC and LVS pass. The
-figures below come from the commits that `runs/runs.csv` names for each run:
-tile-019 from 7d2150d, top-030 from 5b0cf39.
+The block is **not signed off**. After the tile's cell ECO was added to the
+top's flow (top-031), its sign-off leaves two items open: setup -12.6 ps at
+the slow corner on 42 input paths into port registers, and port skew
+51.1 ps against 47.2 ps at the slow corner. Hold, slew, routing, LVS and the
+flat timing over both levels are met; the flat clock skew, 134.5 ps against
+100 ps, is not. The figures below come from the commits that `runs/runs.csv`
+names for each run: tile-019 from 7d2150d, top-030 from 5b0cf39, top-031 from
+2879844.
 
-![Routed block of top-030](runs/top-030-routed.png)
+![Routed block of top-031](runs/top-031-routed.png)
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ timing and power are estimates.
 |---|---|---|---|
 | request and record rate, workload | at least 100% each | 100%, 100% | top-030 (sign-off bench) |
 | request to first fetch, worst tile | at most 28 cycles | 26 | top-030 (sign-off bench) |
-| throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | top-030 (`make throughput`) |
+| throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | top-031 (`make throughput`) |
 | coverage, lines and branches | 90% | 100% and 100% | top-030 |
 | mutants caught, all / control | 85% / 70% | top 96.7% / 95%, tile 96.7% / 95% | top-030, tile-019 |
 | tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-019 |
@@ -39,45 +41,38 @@ timing and power are estimates.
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.6% | tile-019 |
 | tile IR drop, power | 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-019 |
 | tile SLVT share, hold buffers | 35%, 8% | 19.2%, 6.38% | tile-019 |
-| block sign-off | SIGNOFF PASS | FAIL (20 passed; open: slack, electrical, clocks, routing) | top-030 |
-| block setup, SS / TT / FF | 0 | -20.0 / +141.9 / +210.3 ps | top-030 |
-| block hold, SS / TT / FF | 0 | -10.4 / -6.6 / -7.4 ps | top-030 |
-| block slew and capacitance | 320 ps, 23 fF | 10 pins over at SS, 14 at FF; capacitance met | top-030 |
-| block clock slew at TT, port skew at SS | 60 ps, 47.2 ps | 50.0 ps, 50.7 ps | top-030 |
-| block routing markers, DRC, LVS | clean | 1 marker, clean, pass | top-030 |
-| block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.6% | top-030 |
-| block IR drop, power | 1.5%, measured | 0.99% VDD, 1.09% VSS, 159.9 mW | top-030 |
-| global route overflow, setup before detail route | 0, within 5% | 0, -15.3 ps | top-030 |
-| flat clock over all registers, slow | 595 ps, skew 100 ps | 592.6 ps, skew 132.7 ps | top-030 (`make checks`) |
-| flat setup / hold, slow | 0 | -20.0 / -39.4 ps | top-030 (`make checks`) |
+| block sign-off | SIGNOFF PASS | open: slack (setup at SS), clocks (port skew) | top-031 |
+| block setup, SS / TT / FF | 0 | -12.6 ps / met / met (top-030: -20.0 / +141.9 / +210.3 ps) | top-031 |
+| block hold, SS / TT / FF | 0 | met at all three (top-030: -10.4 / -6.6 / -7.4 ps) | top-031 |
+| block slew and capacitance | 320 ps, 23 fF | met (top-030: 10 pins over at SS, 14 at FF) | top-031 |
+| block clock slew at TT, port skew at SS | 60 ps, 47.2 ps | met, 51.1 ps (top-030: 50.0 ps, 50.7 ps) | top-031, top-030 |
+| block routing markers, DRC, LVS | clean | 0, clean (343 of 1,711 windows), pass | top-031 |
+| block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.6% | top-031 |
+| block IR drop, power | 1.5%, measured | 0.98% VDD, 1.08% VSS; 280.7 mW with the eight tiles' own runs | top-031 |
+| global route overflow, setup before detail route | 0, within 5% | 0, +0.8 ps | top-031 |
+| flat clock over all registers, slow | 595 ps, skew 100 ps | 594.1 ps, skew 134.5 ps | top-031 (`make checks`) |
+| flat setup / hold, slow and fast | 0 | +4.4 / +13.4 ps slow, +189.6 / +6.5 ps fast | top-031 (`make checks`) |
 
 ## Open items
 
 Each open item is in `signoff/pending` with its figure and cause.
 
-- Block setup: the crossbar's round-robin grant, which runs across all
-  eight lane queues, and `rec_ready` into the record edge buffers, whose
-  registers see their clock 85 ps before the port's reference (top-030). A
-  registered grant would cut the loop; it is an RTL change and has not been
-  made.
-- Block hold and flat hold: band registers fed from a lower tile's
-  `fetch_data` pins. The flat check reads them about 29 ps worse than the
-  block's timing through the tile's Liberty view.
-- Flat clock skew 132.7 ps: the earliest registers are in `u_tile_upper_0`,
-  the latest in the feeder and the lane queues; the tree is balanced on
-  estimated wires and drifts apart once routed.
-- Port skew at SS: 33 of 2,494 port registers are over, the worst
-  `feeder.r1_coord[22]` of the feeder's first request stage, 50.7 ps before
-  the mean.
-- The top's ECO on top-030 swapped thresholds only. The tile's cell ECO
-  (delay cells, slew buffers, its own route) has been added to the top's flow
-  and has not yet run to a sign-off.
+- Block setup at SS and port skew: the port registers of the feeder and of
+  the record edge buffers see their clock 50 to 100 ps before the ports'
+  reference once routed, since the tree is balanced on placement estimates
+  (top-031). The fix is to move their clock towards the mean at the tree or by
+  a clock ECO; it has not been made.
+- Flat clock skew 134.5 ps: the tiles' clock feeds, balanced on placement
+  estimates, arrive from 272.0 to 351.6 ps once routed (top-030); the band's
+  registers spread over 111 ps.
 - The tile's rebuilds do not repeat exactly: the clock tree stage connects
   the same pins in a different order on a few nets (tile-019). Both rebuilds
   signed off.
-- `make signoff` has not yet run from an empty build folder as one command.
-  Run one stage at a time, the tile took 61 minutes to its views and the top
-  about 2 hours to its GDS on this machine (tile-019, top-030).
+- `make signoff` has not yet run from an empty build folder as one command,
+  so release 1.0 is not made. Stage by stage on this machine the tile took
+  61 minutes to its views, and the top about 3 hours from synthesis to its
+  GDS with the cell ECO, 46 minutes more for its sign-off (tile-019, top-030,
+  top-031).
 
 ## Tools
 
