@@ -95,3 +95,4 @@ top-031,2026-12-23,top,final,2879844,-12.6,-185,6.5,0,0,16767.0,103007,"setup re
 checks-010,2026-12-23,both,final,412e515,4.4,0.0,13.4,,,,,"make checks on top-031 with tile-019: 8 of 9 steps pass; checks-clock fails on skew alone (134.5 ps slow, 105.0 ps fast; insertion 594.1 ps); flat setup +4.4/+189.6 ps and hold +13.4/+6.5 ps slow/fast"
 throughput-003,2026-12-23,both,netlist simulation,412e515,,,,,,,,"make throughput on the final netlists of top-031 and tile-019: request 100%, record 100%, first fetch 26 cycles"
 handoff-003,2026-12-23,both,handoff,412e515,-12.4,,6.5,,,,,"make handoff on tile-019 and top-031: every view of both levels written and read back; block setup -12.4 ps slow (flow report -17.8), hold +6.5 ps fast"
+ci-018,2026-12-23,both,ci,f9b3955,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 11 min; 6 passed 0 failed
