@@ -44,7 +44,8 @@ TOP_PNR_CTS_INPUTS   := flow/top/backend.mk flow/top/clock_prepare.tcl flow/top/
 TOP_PNR_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_prepare.tcl flow/top/route_reserve.tcl flow/top/route_release.tcl \
 	flow/top/final_report.tcl
 TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl flow/tile/eco_route_plan.tcl \
-	flow/tile/eco_route.tcl flow/top/eco_route.tcl flow/top/eco_route_plan.tcl flow/top/eco.mk
+	flow/tile/eco_route.tcl flow/top/eco_route.tcl flow/top/eco_route_plan.tcl flow/top/eco.mk \
+	flow/top/eco_clock_plan.tcl flow/top/eco_sdc.tcl
 
 top_pnr_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
 TOP_PNR_SYNTH_HASH     := $(call top_pnr_hash,synth,$(TOP_PNR_SYNTH_INPUTS))
@@ -162,6 +163,12 @@ $(TOP_PNR_ROUTE_STAMP): $(TOP_PNR_CTS_STAMP)
 	touch $@
 
 # ECO on the routed top
+# A clock ECO comes first: stages of clock buffers in front of early sinks and early tile
+# clock pins (flow/top/eco_clock_plan.tcl), routed as the cell ECO is, into
+# 5_route_clocked.odb; its plan is kept as 5_route_clock_cells.tcl. The ECO's sessions read
+# the mode SDC as resolved on extracted wires (flow/top/eco_sdc.tcl), before the clock ECO
+# and after it, and at the end it is resolved on the final wires into 5_route.sdc, since
+# its port budgets count from the register nearest the mean clock arrival.
 # The tile's ECO scripts serve the top with the top's settings (flow/top/eco.mk): threshold
 # swaps on extracted wires, then a cell ECO (delay cells for hold, buffers on wide nets;
 # flow/top/eco_route_plan.tcl adds the band registers fed from tiles) with its own
@@ -171,7 +178,15 @@ TOP_ECO_RUN = $(TOP_ECO_ENV) $(TOP_PNR_ORFS_LATE) run
 
 $(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
 	rm -f $(TOP_PNR_STAMPS)/eco-* $(TOP_PNR_STAMPS)/final-*
-	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,flow/top/eco_route_plan.tcl)
+	rm -f $(TOP_PNR_RESULTS)/5_route_clocked.odb $(TOP_PNR_RESULTS)/5_route_clock_cells.tcl \
+		$(TOP_PNR_RESULTS)/5_route_eco.sdc
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TOP_ECO_SDC_INPUT=5_route_routed.odb TOP_ECO_SDC_OUTPUT=5_route_eco.sdc,flow/top/eco_sdc.tcl,5_4_eco_sdc_routed,eco_sdc_1)
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route_routed.odb,flow/top/eco_clock_plan.tcl,5_4_clock_plan,clock_plan)
+	$(call eco_route_attempts,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,5_route_routed.odb,5_route_clocked.odb,clock_route,5_4_clock_route)
+	cp $(TOP_PNR_RESULTS)/5_route_eco_cells.tcl $(TOP_PNR_RESULTS)/5_route_clock_cells.tcl
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TOP_ECO_SDC_INPUT=5_route_clocked.odb TOP_ECO_SDC_OUTPUT=5_route_eco.sdc,flow/top/eco_sdc.tcl,5_4_eco_sdc_clocked,eco_sdc_2)
+	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,flow/top/eco_route_plan.tcl,5_route_clocked.odb)
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TOP_ECO_SDC_INPUT=5_route.odb TOP_ECO_SDC_OUTPUT=5_route.sdc,flow/top/eco_sdc.tcl,5_10_eco_sdc,eco_sdc_3)
 	touch $@
 
 $(TOP_PNR_FINAL_STAMP): $(TOP_PNR_ECO_STAMP)

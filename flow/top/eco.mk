@@ -31,11 +31,48 @@ TOP_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
 TOP_ECO_CLOCK_SLEW   = 100000
 TOP_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 
-TOP_ECO_ENV = TILE_SDC=$(abspath constraints/tau_top_func.sdc) \
+# Clock ECO (flow/top/eco_clock_plan.tcl), ahead of the cell ECO
+# Targets at the slow corner on the flow's extracted wires. Sign-off's clock arrivals on
+# top-031 were 0.9575 times the flow's less 12.6 ps (fit over its 22,293 register sinks,
+# residual within 1.8 ps), so its 47.15 ps port window is 49.2 ps here; 43 leaves 6 ps.
+# The skew target leaves 12 ps of the flat check's 100 ps.
+TOP_CLOCK_SKEW_TARGET = 88
+TOP_CLOCK_PORT_WINDOW = 43
+TOP_CLOCK_SETUP_FLOOR = $(TOP_ECO_SETUP_FLOOR)
+TOP_CLOCK_HOLD_TARGET = $(TOP_ECO_HOLD_TARGET)
+# A tile's registers after its clock pin, from the flat check on top-031 with tile-019:
+# the earliest at 459.6 ps in u_tile_upper_0 (pin at 271.8 ps), the latest at 583.7 ps in
+# u_tile_lower_3 (pin at 353.1 ps).
+TOP_CLOCK_TILE_EARLIEST = 187.8
+TOP_CLOCK_TILE_LATEST   = 230.6
+# Stages as the tree's own delay stages; the first drives its group of sinks.
+TOP_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
+TOP_CLOCK_FIRST_STAGE = 20
+TOP_CLOCK_NEXT_STAGE  = 16.5
+TOP_CLOCK_MAX_STAGES  = 4
+TOP_CLOCK_MIN_WISH    = 2
+# No register goes past the flat check's 595 ps less 6 ps: in a first build of this ECO
+# stages counted at 20 ps took two registers from 594 to 596.8 ps.
+TOP_CLOCK_CEILING     = 589
+# Sinks that stay on a leaf net whose other sinks move came up to 10.5 ps earlier in that
+# build, so those within 12 ps of the target move as well.
+TOP_CLOCK_SPLIT_MARGIN = 12
+
+# The ECO's sessions read the mode SDC as eco_sdc.tcl resolved it on extracted wires
+# (5_route_eco.sdc, mk/top.mk).
+TOP_ECO_ENV = TILE_SDC=$(abspath $(TOP_PNR_RESULTS))/5_route_eco.sdc \
+	TOP_MODE_SDC=$(abspath constraints/tau_top_func.sdc) \
 	TILE_ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) TILE_ECO_SETUP_FLOOR=$(TOP_ECO_SETUP_FLOOR) \
 	TILE_ECO_PORT_HOLD_TARGET=$(TOP_ECO_PORT_HOLD_TARGET) \
 	TILE_ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) TILE_ECO_SLEW_LOADS=$(TOP_ECO_SLEW_LOADS) \
 	TILE_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) \
 	TILE_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TILE_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
 	TOP_ECO_TILE_HOLD_TARGET=$(TOP_ECO_TILE_HOLD_TARGET) \
+	TOP_CLOCK_SKEW_TARGET=$(TOP_CLOCK_SKEW_TARGET) TOP_CLOCK_PORT_WINDOW=$(TOP_CLOCK_PORT_WINDOW) \
+	TOP_CLOCK_SETUP_FLOOR=$(TOP_CLOCK_SETUP_FLOOR) TOP_CLOCK_HOLD_TARGET=$(TOP_CLOCK_HOLD_TARGET) \
+	TOP_CLOCK_TILE_EARLIEST=$(TOP_CLOCK_TILE_EARLIEST) TOP_CLOCK_TILE_LATEST=$(TOP_CLOCK_TILE_LATEST) \
+	TOP_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) TOP_CLOCK_FIRST_STAGE=$(TOP_CLOCK_FIRST_STAGE) \
+	TOP_CLOCK_NEXT_STAGE=$(TOP_CLOCK_NEXT_STAGE) TOP_CLOCK_MAX_STAGES=$(TOP_CLOCK_MAX_STAGES) \
+	TOP_CLOCK_MIN_WISH=$(TOP_CLOCK_MIN_WISH) TOP_CLOCK_CEILING=$(TOP_CLOCK_CEILING) \
+	TOP_CLOCK_SPLIT_MARGIN=$(TOP_CLOCK_SPLIT_MARGIN) \
 	TOP_TILE_ECO_ROUTE=$(abspath flow/tile/eco_route.tcl) TOP_TILE_ECO_PLAN=$(abspath flow/tile/eco_route_plan.tcl)

@@ -41,3 +41,55 @@ foreach entry [lsort -index 0 $endpoints] {
 close $plan
 utl::info FLW 990 "$count delay cells planned at band registers fed from tile outputs,\
  of [llength $endpoints] under $tile_target ps."
+
+# Setup by sizing
+# On top-031's routed top the last setup misses at sign-off were input paths,
+# rec_ready[1] into record_column[1].edge_buffer and req_valid into the
+# feeder's free_slots (-12.6 ps at SS), through weak drivers of wide nets: a
+# BUFx3 with 36 loads gave its loads 152 ps of slew, and the AND3x1 behind it
+# took 104 ps. Threshold swaps do not mend a weak driver. Here the resizer
+# sizes cells up on the paths under the setup floor, with the hold cells above
+# already in this session, and each new size goes into the plan. The route
+# session swaps the master, lets the cell move to a legal site and routes its
+# nets again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# The session has no cells barred yet; the flow's list holds here as in every stage.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -sequence sizeup -setup_margin $setup_floor -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set plan [open $::env(RESULTS_DIR)/5_route_eco_cells.tcl a]
+puts $plan "# Cells sized up on setup paths, written by flow/top/eco_route_plan.tcl"
+puts $plan {proc eco_resize {inst_name master} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 992 "ECO resize: instance $inst_name not found."
+    }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        # A sized cell may move when legalized, so its clock net is routed again too.
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend ::touched $net
+        }
+    }
+    lappend ::new_cells $inst
+    utl::info FLW 993 "$inst_name sized from $old to $master."
+}}
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $plan [list eco_resize $name [[$inst getMaster] getName]]
+        incr resized
+    }
+}
+close $plan
+utl::info FLW 991 "$resized cells sized up on setup paths."
