@@ -7,7 +7,7 @@ Fritzlar-TAU is delivered as one hard macro, ``tau_top``, of
 along the south edge that holds the top's own logic and 14 SRAM macros
 (``fakeregfile_128x64``). The ports and registers are specified in
 *Fritzlar-TAU interface*, and this page adds what chip integration needs
-beyond them. The tile is signed off and the block is not, as described under
+beyond them. Both levels are signed off, as described under
 `Sign-off status`_.
 
 
@@ -76,7 +76,7 @@ OpenSTA and KLayout and fails on any check that fails or does not finish.
 ``readback.txt`` records what each check read and which files no check read
 (the shift-mode SDC files and the pin tables). The timing sessions compare the
 worst slack with the flow's final report. The run of ``make handoff`` on
-the layouts of tile-019, top-030 and top-031 gave the rows of those runs; the earlier
+the layouts of tile-019, top-030, top-031 and top-033 gave the rows of those runs; the earlier
 rows come from the same goal on earlier layouts.
 
 ==============  ===========  =========  =========  ==========
@@ -84,6 +84,8 @@ level           slack        read-back  flow       difference
 ==============  ===========  =========  =========  ==========
 tile-019        setup, slow  10.5 ps    10.5 ps    0.0 ps
 tile-019        hold, fast   2.4 ps     2.4 ps     0.0 ps
+top-033         setup, slow  11.5 ps    11.5 ps    0.0 ps
+top-033         hold, fast   5.9 ps     5.9 ps     0.0 ps
 top-031         setup, slow  -12.4 ps   -17.8 ps   +5.4 ps
 top-031         hold, fast   6.5 ps     6.5 ps     0.0 ps
 top-030         setup, slow  -20.0 ps   -20.0 ps   0.0 ps
@@ -97,6 +99,12 @@ tile-013        hold, fast   1.4 ps     1.4 ps     0.0 ps
 top-012         setup, slow  -308.8 ps  -316.4 ps  +7.6 ps
 top-012         hold, fast   -49.0 ps   -49.0 ps   0.0 ps
 ==============  ===========  =========  =========  ==========
+
+Up to top-031 the flow's final report timed the port paths from the register
+that the route stage had chosen as the ports' reference, while the read-back
+chooses it again on the final wires, as sign-off does; that is the 5.4 ps of
+top-031. Since top-033 the ECO stage chooses it on the final wires too
+(``flow/top/eco_sdc.tcl``), and the two agree.
 
 The tile's flow figure leaves ``scan_en`` free, while the read-back holds it
 at 0 as the functional SDC does. The block's figures are estimates, since they
@@ -200,11 +208,11 @@ parent's grid must hold the block's M7 pins at nominal.
 level         fed at                 VDD    VSS    run
 ============  =====================  =====  =====  =====================
 tile          its M6 pins            0.33%  0.35%  tile-019
-block         its M7 pins            0.98%  1.08%  top-031
+block         its M7 pins            0.98%  1.08%  top-033
 ============  =====================  =====  =====  =====================
 
 The workload power behind these drops is 15.09 mW per tile at TT (tile-019)
-and 280.7 mW for the block at TT (top-031), which counts 2 mW for each
+and 281.2 mW for the block at TT (top-033), which counts 2 mW for each
 SRAM macro and each tile at its own sign-off run's 15.09 mW.
 
 
@@ -222,9 +230,14 @@ clock      edge   period (func)   period        domain
 The two clocks are asynchronous and must not be balanced against each other.
 The constraints take an uncertainty of 28 ps for setup and 8 ps for hold. The
 clock tree is inside the block. Its targets are an insertion delay of at most
-595 ps and a skew of 100 ps over every register of tiles and top. On top-031
-the latest register arrived at 594.1 ps at the slow corner, with a skew of
-134.5 ps (``make checks-clock``), so the skew target is not met.
+595 ps and a skew of 100 ps over every register of tiles and top. On top-033
+the latest register arrived at 594.4 ps at the slow corner and 408.8 ps at
+the fast one, with a skew of 95.8 ps and 90.1 ps (``make checks-clock``), so
+both targets are met; the insertion delay keeps only 0.6 ps of its limit at
+the slow corner. The balance on routed wires comes from a clock ECO after
+routing, described in *Clock tree of tau_top*. At the block's ports the
+sign-off reads a port skew of 45.2 ps against 47.15 ps at the slow corner
+(top-033).
 
 ``rst_n`` resets the core domain. It is asynchronous and active low, and three
 flip-flops on ``clk`` synchronize it inside the block. The constraints bound
@@ -361,11 +374,11 @@ folder, gave SIGNOFF PASS, as tile-018, tile-016 and tile-013 did before. Its
 worst hold is +2.4 ps at the fast corner, on the scan feedthrough port
 ``ft_scan_out[0]``, and +7.5 ps at register inputs.
 
-The block is not signed off. Its layout of top-031, the first with the cell
-ECO on the routed top, leaves two items open in ``signoff/pending``: setup
--12.6 ps at the slow corner on 42 input paths into port registers, and port
-skew 51.1 ps against 47.2 ps at the slow corner. Hold, slew, capacitance,
-routing, DRC and LVS pass. Across both levels the flat check meets setup and
-hold at both corners but reads a clock skew of 134.5 ps against 100 ps at the
-slow corner (top-031). The block's views in ``build/handoff/tau_top`` are
-written from that layout and are not signed off.
+The block is signed off. Its layout of top-033, the first with the clock ECO
+after routing, gave SIGNOFF PASS with 29 checks passed: setup +11.5 ps and
+hold +21.6 ps at the slow corner, hold +5.9 ps at the fast one, port skew
+45.2 ps against 47.15 ps, IR drop 0.98% on VDD and 1.08% on VSS. Across both
+levels the flat check meets setup, hold, insertion delay and skew at both
+corners (top-033). The block's views in ``build/handoff/tau_top`` are written
+from that layout. ``make signoff`` has not yet been run from an empty build
+folder as one command, so no release has been tagged.

@@ -96,3 +96,8 @@ checks-010,2026-12-23,both,final,412e515,4.4,0.0,13.4,,,,,"make checks on top-03
 throughput-003,2026-12-23,both,netlist simulation,412e515,,,,,,,,"make throughput on the final netlists of top-031 and tile-019: request 100%, record 100%, first fetch 26 cycles"
 handoff-003,2026-12-23,both,handoff,412e515,-12.4,,6.5,,,,,"make handoff on tile-019 and top-031: every view of both levels written and read back; block setup -12.4 ps slow (flow report -17.8), hold +6.5 ps fast"
 ci-018,2026-12-23,both,ci,f9b3955,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 11 min; 6 passed 0 failed
+top-032,2026-12-23,top,final,,-14.9,-276,6.5,0,,,,"first build of the clock ECO in a clone from top-031's routed database, working tree before 0ce9425 (no whole-leaf stages, ceiling or split margin; mode SDC read before extraction); flat slow: insertion 596.8 ps, skew 103.0 ps, setup -12.7 ps; sign-off --only timing: setup -14.9 ps SS (62 endpoints), port skew 48.7 ps"
+top-033,2026-12-23,top,final,0ce9425,11.5,0,5.9,0,0,16780.6,102994,"clock ECO (177 BUFx6f: 57 leaf nets, 79 sink groups, 6 tiles) then the cell ECO with setup sizing (18 cells) and port budgets resolved on extracted wires, on top-031's routed databases; ECO route retried once after DRT-1231; SIGNOFF PASS, 29 checks: setup +11.5/+149.7/+217.0 ps, hold +21.6/+12.8/+5.9 ps SS/TT/FF, port skew 45.2 ps, IR 0.98/1.08%, 281.2 mW"
+checks-011,2026-12-23,both,final,0ce9425,11.5,0.0,5.9,,,,,"make checks on top-033 with tile-019: 9 of 9 steps pass; flat insertion 594.4/408.8 ps, skew 95.8/90.1 ps, setup +11.5/+206.8 ps, hold +13.2/+5.9 ps slow/fast; top hold buffers 4.49%, SLVT 7.2%"
+throughput-004,2026-12-23,both,netlist simulation,0ce9425,,,,,,,,"make throughput on the final netlists of top-033 and tile-019: request 100%, record 100%, first fetch 26 cycles"
+handoff-004,2026-12-23,both,handoff,0ce9425,11.5,,5.9,,,,,"make handoff on tile-019 and top-033: every view of both levels written and read back; block setup +11.5 ps slow and hold +5.9 ps fast in both read-back and flow report"

@@ -39,16 +39,16 @@ tau_top,bench_reset_ready_cycles,23
 tau_top,bench_reset_request_rate_pct,100
 tau_top,bench_toggle_record_rate_pct,50
 tau_top,bench_toggle_request_rate_pct,50
-tau_top,cell_area_um2,16767
+tau_top,cell_area_um2,16780.6
 tau_top,core_area_um2,165109
 tau_top,die_area_um2,167000
 tau_top,excepted_endpoints,1544
 tau_top,exceptions,16
-tau_top,hold_slack_ns,0.006523
+tau_top,hold_slack_ns,0.005858
 tau_top,max_delays_ns,0.943
 tau_top,period_ns,0.943
-tau_top,power_mw,280.68
-tau_top,setup_slack_ns,-0.012591
+tau_top,power_mw,281.233
+tau_top,setup_slack_ns,0.011534
 tau_top,synth_cells,78673
 tau_top,timed_endpoints,101294
-tau_top,wire_length_um,1.44877e+06
+tau_top,wire_length_um,1.44898e+06
