@@ -165,7 +165,10 @@ plus the tile's own insertion delay) are then brought to one mean arrival by
 delay stages. The SRAM clock pins are taken off the macro tree and hung on the
 register tree at a tap about 60 ps earlier than the registers that feed them,
 which covers the macros' 50 ps input hold and leaves the read path its slack.
-The build is described step by step in *Clock tree of tau_top*.
+After detailed routing, a clock ECO adds delay stages in front of the leaf
+nets, groups of sinks and tile clock pins that the routed wires left early,
+since the balance above is made on estimated wires. The build is described
+step by step in *Clock tree of tau_top*.
 
 The targets are a skew of 100 ps over all registers of tiles and top and an
 insertion delay of at most 595 ps, split as about 300 ps in the top and 250 ps

@@ -101,3 +101,4 @@ top-033,2026-12-23,top,final,0ce9425,11.5,0,5.9,0,0,16780.6,102994,"clock ECO (1
 checks-011,2026-12-23,both,final,0ce9425,11.5,0.0,5.9,,,,,"make checks on top-033 with tile-019: 9 of 9 steps pass; flat insertion 594.4/408.8 ps, skew 95.8/90.1 ps, setup +11.5/+206.8 ps, hold +13.2/+5.9 ps slow/fast; top hold buffers 4.49%, SLVT 7.2%"
 throughput-004,2026-12-23,both,netlist simulation,0ce9425,,,,,,,,"make throughput on the final netlists of top-033 and tile-019: request 100%, record 100%, first fetch 26 cycles"
 handoff-004,2026-12-23,both,handoff,0ce9425,11.5,,5.9,,,,,"make handoff on tile-019 and top-033: every view of both levels written and read back; block setup +11.5 ps slow and hold +5.9 ps fast in both read-back and flow report"
+ci-019,2026-12-23,both,ci,bd90c87,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 12 min; 6 passed 0 failed
