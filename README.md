@@ -61,9 +61,10 @@ timing and power are estimates.
 
 - `make signoff` has not yet run from an empty build folder as one command,
   so release 1.0 is not made. Stage by stage on this machine the tile took
-  61 minutes to its views, and the top about 3 hours from synthesis to its
-  routed database, 71 minutes for its ECO stage with the clock ECO and
-  62 minutes for its sign-off (tile-019, top-030, top-033).
+  61 minutes to its views and 28 minutes for its sign-off, and the top about
+  2 hours from synthesis to its routed database, 71 minutes for its ECO stage
+  with the clock ECO and 62 minutes for its sign-off (tile-019, top-030,
+  top-033): about 5.5 hours in the order that `make signoff` takes them.
 - The flat insertion delay keeps 0.6 ps of its 595 ps limit at the slow
   corner, and the port skew 1.9 ps of its 47.15 ps (top-033).
 - The top's ECO route stops once with DRT-1231 on the same pin in every build
