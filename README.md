@@ -10,18 +10,18 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-**Status.** Both levels are signed off. `signoff run signoff/tau_tile.toml`
-gives SIGNOFF PASS on the layout of tile-019, a rebuild from an empty build
-folder, and `signoff run signoff/tau_top.toml` gives SIGNOFF PASS (29 checks)
-on the layout of top-033, with an empty pending list. A clock ECO after
-routing (commit 0ce9425) brought the port skew to 45.2 ps and the flat clock
-skew over both levels to 95.8 ps, and sizing in the cell ECO closed setup at
-+11.5 ps (top-033). `make checks` passes all 9 steps on top-033 with
-tile-019. `make signoff` has not yet run from an empty build folder as one
-command, so release 1.0 is not made. The figures below come from the commits
-that `runs/runs.csv` names for each run: tile-019 from 7d2150d, top-030 from
-5b0cf39 (the top's stage times), top-031 from 2879844 (its databases up to detailed routing are those
-of top-033), top-033 from 0ce9425.
+**Status.** Both levels are signed off on their layouts of record:
+`signoff run signoff/tau_tile.toml` gives SIGNOFF PASS on tile-019, and
+`signoff run signoff/tau_top.toml` gives SIGNOFF PASS (29 checks) on top-033,
+with an empty pending list; `make checks` passes all 9 steps on them.
+Release 1.0 is not made. `make signoff` ran once from a clean checkout of
+2617f32 in an empty build folder as one command (release-004, 240 minutes):
+the rebuilt tile gave SIGNOFF PASS, also with `--release`, but the rebuilt top
+gave SIGNOFF FAIL on slew alone, 28 pins of one net over the 320 ps limit at
+SS (worst 356.6 ps), so no tag was made. The figures below come from the
+commits that `runs/runs.csv` names for each run: tile-019 from 7d2150d,
+top-031 from 2879844 (its databases up to detailed routing are those of
+top-033), top-033 from 0ce9425, release-004 from 2617f32.
 
 ![Routed block of top-033](runs/top-033-routed.png)
 
@@ -37,13 +37,13 @@ timing and power are estimates.
 | throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | top-033 (`make throughput`) |
 | coverage, lines and branches | 90% | 100% and 100% | top-033 |
 | mutants caught, all / control | 85% / 70% | top 96.7% / 95%, tile 96.7% / 95% | top-033, tile-019 |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-019 |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks (release-004's rebuild: PASS, 28 with `--release`) | tile-019 |
 | tile setup, SS / TT / FF | 0 | +10.5 / +111.8 / +163.9 ps | tile-019 |
 | tile hold, SS / TT / FF | 0 | +11.0 / +9.5 / +2.4 ps | tile-019 |
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.6% | tile-019 |
 | tile IR drop, power | 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-019 |
 | tile SLVT share, hold buffers | 35%, 8% | 19.2%, 6.38% | tile-019 |
-| block sign-off | SIGNOFF PASS | PASS, 29 checks | top-033 |
+| block sign-off | SIGNOFF PASS | PASS, 29 checks (release-004's rebuild: FAIL, 28 slew pins) | top-033 |
 | block setup, SS / TT / FF | 0 | +11.5 / +149.7 / +217.0 ps (top-031: -12.6 ps / met / met) | top-033 |
 | block hold, SS / TT / FF | 0 | +21.6 / +12.8 / +5.9 ps | top-033 |
 | block slew and capacitance | 320 ps, 23 fF | met | top-033 |
@@ -52,6 +52,7 @@ timing and power are estimates.
 | block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.6% | top-033 |
 | block IR drop, power | 1.5%, measured | 0.98% VDD, 1.08% VSS; 281.2 mW with the eight tiles' own runs | top-033 |
 | global route overflow, setup before detail route | 0, within 5% | 0, +0.8 ps | top-031 |
+| `make signoff` from an empty build folder | within about 6 hours | 240 minutes | release-004 |
 | flat clock over all registers, slow / fast | 595 ps, skew 100 ps | 594.4 / 408.8 ps, skew 95.8 / 90.1 ps (top-031: skew 134.5 ps) | top-033 (`make checks`) |
 | flat setup / hold, slow and fast | 0 | +11.5 / +13.2 ps slow, +206.8 / +5.9 ps fast | top-033 (`make checks`) |
 
@@ -59,19 +60,27 @@ timing and power are estimates.
 
 `signoff/pending` is empty.
 
-- `make signoff` has not yet run from an empty build folder as one command,
-  so release 1.0 is not made. Stage by stage on this machine the tile took
-  61 minutes to its views and 28 minutes for its sign-off, and the top about
-  2 hours from synthesis to its routed database, 71 minutes for its ECO stage
-  with the clock ECO and 62 minutes for its sign-off (tile-019, top-030,
-  top-033): about 5.5 hours in the order that `make signoff` takes them.
+- Release 1.0: the rebuild of release-004 does not sign off the top. One net
+  from the placement's repair (`net49262`, 68 loads on one BUFx6f over about
+  30 x 13 um) ends at 356.6 ps of slew after the ECO buffers six of its loads
+  and routes it again; the ECO's swaps do not bring it under 320 ps, and the
+  ECO stage does not stop on a net left over the limit. A fanout bound in the
+  repair before routing and a repair for such a net in the ECO are not in the
+  flow yet (release-004).
+- The top's rebuild does not repeat top-033. Its placement has the same cells
+  in the same places as top-031's but the pins of 118 nets in another order;
+  six repeats of that step gave release-004's result every time, so the cause
+  was not found. The tile's clock tree stage connects the pins of a few nets in
+  another order on each rebuild; tile-018, tile-019 and release-004 signed off
+  with hold at FF of +2.8, +2.4 and +2.5 ps (release-004).
+- `make signoff` starts the top's clock tree only after the tile's sign-off,
+  which costs about 23 minutes; the top needs only the tile's views
+  (release-004).
 - The flat insertion delay keeps 0.6 ps of its 595 ps limit at the slow
   corner, and the port skew 1.9 ps of its 47.15 ps (top-033).
-- The top's ECO route stops once with DRT-1231 on the same pin in every build
-  and routes clean at its second attempt (top-018, top-033).
-- The tile's rebuilds do not repeat exactly: the clock tree stage connects
-  the same pins in a different order on a few nets (tile-019). Both rebuilds
-  signed off.
+- The top's ECO routes stop once with DRT-1231 on a pin of the crossbar's lane
+  queues in every build and route clean at their second attempt (top-018,
+  top-033, release-004).
 
 ## Tools
 
@@ -87,7 +96,7 @@ with pytest. Only the ASAP7 kit of the flow is used.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model tests, lock, signoff's function checks of both levels and the top's mutants, the four-state run, the tile to placement with early sign-off, and the top's synthesis with early sign-off |
-| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run |
+| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run (240 minutes from an empty folder in release-004) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of tile and block, each read back |
 | `make tile-views`, `make top-gds` | a level to its views or GDS, from the stage whose inputs changed |
 | `make checks`, `make checks-bad` | the own checks beside sign-off, and each on its broken input |
