@@ -97,9 +97,14 @@ stage passed and the miss reached sign-off.
 
 top-033, from the same flow, had no such net: its placement differs from
 this run's in pin order only (below), and from there the trees, routes and
-ECO plans diverge. Why the net's far loads rose from under 280 ps to 377 ps
-when six loads left it was not traced (the net's wire before and after the
-ECO route was not compared). What would fix it at its cause is a fanout bound
+ECO plans diverge. Why the net's other loads rose from under 280 ps to
+377 ps when six loads left it was not found. Its routed wire was 85.6 um
+before the ECO and 84.5 um after it, on the same layers (M2 29.5 / 29.8 um,
+M3 46.8 / 46.0 um, M4 9.1 / 8.5 um, read from the databases' wires), its
+driver kept its place, and the net into the driver (an AND3x4 with 26 loads)
+was the same in both databases. So the rise is not in the wires' length or
+layers. The slew into the driver, coupling to nets that the ECO routed again,
+and the parasitics that the plan session read were not looked at. What would fix it at its cause is a fanout bound
 in the repair before routing, so that no buffer drives 68 loads over 30 um,
 and a repair in the ECO for a net still over the limit after the swaps. Neither
 is in the flow yet.
