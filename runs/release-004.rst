@@ -98,16 +98,36 @@ stage passed and the miss reached sign-off.
 top-033, from the same flow, had no such net: its placement differs from
 this run's in pin order only (below), and from there the trees, routes and
 ECO plans diverge. Why the net's other loads rose from under 280 ps to
-377 ps when six loads left it was not found. Its routed wire was 85.6 um
-before the ECO and 84.5 um after it, on the same layers (M2 29.5 / 29.8 um,
-M3 46.8 / 46.0 um, M4 9.1 / 8.5 um, read from the databases' wires), its
-driver kept its place, and the net into the driver (an AND3x4 with 26 loads)
-was the same in both databases. So the rise is not in the wires' length or
-layers. The slew into the driver, coupling to nets that the ECO routed again,
-and the parasitics that the plan session read were not looked at. What would fix it at its cause is a fanout bound
+377 ps when six loads left it lies in the shape of its new route. Its
+routed wire was 85.6 um before the ECO and 84.5 um after it, on the same
+layers (M2 29.5 / 29.8 um, M3 46.8 / 46.0 um, M4 9.1 / 8.5 um, read from the
+databases' wires), and its driver and the net into the driver were the same.
+The databases before the ECO (``5_route_swapped.odb``) and after it
+(``5_route.odb``) were then extracted and timed at the slow corner in a
+session of their own with the flow's extraction rules and the mode SDC
+(``runs/release-004-probe.tcl``); the Elmore delays come from the written
+SPEF (``runs/release-004-elmore.py``)::
+
+                                      before the ECO   after it
+    place49264/A slew (ps)            170.7            170.9
+    place49264/Y slew (ps)            151.1            112.6 (SLVT)
+    _112139_/A slew (ps)              280.0            373.4
+    _115363_/A2 slew (ps)             269.3            362.4
+    net capacitance (fF)              43.0 to 64.3     40.7 to 60.4
+    net resistance, all segments      6,398 ohm        6,138 ohm
+    Elmore delay of the wire to its
+    farthest loads (wire caps only)   17.5 ps          26.0 ps
+
+The driver got faster and its load lighter, but the route that the ECO laid
+for the net after it took six loads away reaches the far loads through a
+longer series path: with about the same wire, the Elmore delay to them grew by
+half. The cell ECO's plan judges the slew on the tree that it is about to
+replace, and nothing after its route repairs a net that the new tree puts over
+the limit. What would fix it at its cause is a fanout bound
 in the repair before routing, so that no buffer drives 68 loads over 30 um,
-and a repair in the ECO for a net still over the limit after the swaps. Neither
-is in the flow yet.
+and, in the ECO, either keeping the routed tree of a net when loads leave it
+or a second plan and route for a net over the limit after the swaps. None of
+these is in the flow yet.
 
 Figures of the README's table
 -----------------------------

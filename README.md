@@ -63,8 +63,10 @@ timing and power are estimates.
 - Release 1.0: the rebuild of release-004 does not sign off the top. One net
   from the placement's repair (`net49262`, 68 loads on one BUFx6f over about
   30 x 13 um) ends at 356.6 ps of slew after the ECO buffers six of its loads
-  and routes it again; the ECO's swaps do not bring it under 320 ps, and the
-  ECO stage does not stop on a net left over the limit. A fanout bound in the
+  and routes it again: the new route reaches the far loads through a longer
+  series path (Elmore delay of the wire 17.5 to 26.0 ps). The ECO's swaps do
+  not bring it under 320 ps, and the ECO stage does not stop on a net left
+  over the limit. A fanout bound in the
   repair before routing and a repair for such a net in the ECO are not in the
   flow yet (release-004).
 - The top's rebuild does not repeat top-033. Its placement has the same cells
