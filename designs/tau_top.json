@@ -28,6 +28,7 @@
     "rtl/top/tau_top_feeder.v",
     "rtl/top/tau_top_fetch_queue.v",
     "rtl/top/tau_top_record_column.v",
+    "rtl/top/tau_top_sequence_guard.v",
     "rtl/top/tau_top_table_port.v",
     "rtl/top/tau_top_transport.v",
     "rtl/tau_top.v"
@@ -87,6 +88,7 @@
       "rtl/top/tau_top_feeder.v",
       "rtl/top/tau_top_fetch_queue.v",
       "rtl/top/tau_top_record_column.v",
+      "rtl/top/tau_top_sequence_guard.v",
       "rtl/top/tau_top_table_port.v",
       "rtl/top/tau_top_transport.v",
       "rtl/tau_top.v",

@@ -1,8 +1,8 @@
 # Full rebuild and sign-off of both levels
 # The tile is built to its clock tree first. The top is then placed on views from that
-# database while the tile is routed and signed off. The top's clock tree waits for the
-# tile's routed views. The top's sign-off and the own checks run side by side at the end,
-# since neither writes what the other reads. A step whose files a later step needs stops
+# database while the tile is routed. The top's clock tree waits for the tile's routed
+# views, and the tile's sign-off runs beside it. The top's sign-off and the own checks run
+# side by side at the end, since neither writes what the other reads. A step whose files a later step needs stops
 # that later step; every other step runs even when one before it fails. Completed stages
 # are kept, so a restarted run goes on from them. The figures come from the sign-off
 # reports and the step logs in build/release.
@@ -26,11 +26,13 @@ signoff: ## rebuild tile and top to GDS, run the full sign-off of each and every
 	skip() { echo "step $$1: not run, $$2"; echo $$1 > $(RELEASE_LOG)/$$1.failed; }; \
 	run release-tile-cts; \
 	if [ -e $(RELEASE_LOG)/release-tile-cts.passed ]; then \
-	    { run release-tile; run release-tile-signoff; } & \
-	    run release-top-place & \
-	    wait; \
+	    run release-top-place & place=$$!; \
+	    run release-tile; \
+	    run release-tile-signoff & \
+	    wait $$place; \
 	else \
 	    skip release-tile "the tile has no clock tree"; skip release-top-place "the tile has no clock tree"; \
+	    skip release-tile-signoff "the tile has no clock tree"; \
 	fi; \
 	if [ -e $(RELEASE_LOG)/release-tile.passed ] && [ -e $(RELEASE_LOG)/release-top-place.passed ]; then \
 	    run release-top; \

@@ -110,6 +110,7 @@ module tau_top (
     end
 
     genvar copy;
+    integer port_index;
     generate
         for (copy = 0; copy < 8; copy = copy + 1) begin : queue_reset_copy
             (* keep *)
@@ -221,6 +222,7 @@ module tau_top (
     wire [3:0]   lower_quad_credit;
     wire [3:0]   upper_quad_credit;
     wire [3:0]   slot_release;
+    wire [3:0]   quarter_busy;
 
     tau_top_feeder #(
         .CREDITS_PER_QUAD (CREDITS_PER_QUAD)
@@ -240,6 +242,7 @@ module tau_top (
         .lower_quad_credit  (lower_quad_credit),
         .upper_quad_credit  (upper_quad_credit),
         .slot_release       (slot_release),
+        .quarter_busy       (quarter_busy),
         .table_read_enable  (table_read_enable),
         .table_read_address (table_read_address),
         .table_read_data    (table_read_data),
@@ -640,6 +643,8 @@ module tau_top (
     wire [7:0]   port_push;
     wire [511:0] port_word;
     wire [7:0]   port_credit;
+    wire [7:0]   entry_valid;
+    wire [15:0]  entry_quarter;
 
     tau_top_crossbar #(
         .DEPTH_LOWER (FETCH_DEPTH_LOWER),
@@ -653,6 +658,8 @@ module tau_top (
         .lane_valid  (band_fetch_valid),
         .lane_data   (band_fetch_data),
         .lane_credit (queue_credit),
+        .entry_valid (entry_valid),
+        .entry_quarter (entry_quarter),
         .port_push   (port_push),
         .port_word   (port_word),
         .port_credit (port_credit)
@@ -677,6 +684,27 @@ module tau_top (
             );
         end
     endgenerate
+
+    // Sequence guard
+    // An edge buffer's credit is the registered pop of its head word, so the
+    // quarter of that word is registered beside it.
+    reg [15:0] leave_quarter;
+
+    always @(posedge clk) begin
+        for (port_index = 0; port_index < 8; port_index = port_index + 1) begin
+            leave_quarter[2*port_index+:2] <= fetch_data[64*port_index+42+:2];
+        end
+    end
+
+    tau_top_sequence_guard sequence_guard (
+        .clk           (clk),
+        .reset         (crossbar_reset),
+        .entry_valid   (entry_valid),
+        .entry_quarter (entry_quarter),
+        .leave_valid   (port_credit),
+        .leave_quarter (leave_quarter),
+        .quarter_busy  (quarter_busy)
+    );
 
     // Record FIFOs, three macros per column
     wire [3:0]   rec_write_enable;

@@ -88,6 +88,7 @@ set stream [open $report]
 set lines [split [read $stream] "\n"]
 close $stream
 set slew_loads [dict create]
+set slew_nets [dict create]
 foreach line $lines {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         continue
@@ -100,8 +101,27 @@ foreach line $lines {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
         dict lappend slew_loads [$net getName] [list $pin_name $iterm]
+        dict set slew_nets [$net getName] [get_nets -of_objects $pin]
     }
 }
+
+# Whole nets
+# With TILE_ECO_SLEW_WHOLE_NET set, every load of such a net is grouped, not
+# only those over the target. The loads left on the driver otherwise get a
+# new tree from the ECO route, and in release-004 that tree reached the far
+# loads of the top's net49262 through a longer path: same length, Elmore delay
+# of the wire 17.5 -> 26.0 ps, far loads 280 -> 373 ps.
+if {[env_var_equals TILE_ECO_SLEW_WHOLE_NET 1]} {
+    foreach net_name [dict keys $slew_loads] {
+        set loads {}
+        foreach pin [get_pins -of_objects [dict get $slew_nets $net_name] -filter "direction == input"] {
+            lappend loads [list [get_full_name $pin] [sta::sta_to_db_pin $pin]]
+        }
+        utl::info FLW 968 "$net_name: all [llength $loads] loads are grouped."
+        dict set slew_loads $net_name [lsort -index 0 $loads]
+    }
+}
+
 set slew_buffer $::env(TILE_ECO_SLEW_BUFFER)
 set count 0
 foreach net_name [lsort [dict keys $slew_loads]] {

@@ -41,6 +41,10 @@ module tau_top_ahb (
     localparam PHASE_WAIT   = 3'd5;
 
     // Crossings from the core
+    // A fabric reset leaves both synchronizers sampling, so the slave's view of
+    // the core is right from the first cycle after hresetn rises. A cleared
+    // stage would show the core out of reset for three cycles. hresetn lasts at
+    // least four cycles, which flushes any stale stage.
     wire core_reset_seen;
     wire acknowledge_seen;
 
@@ -48,7 +52,7 @@ module tau_top_ahb (
         .RESET_VALUE (1'b0)
     ) core_reset_sync (
         .clk      (hclk),
-        .reset    (reset),
+        .reset    (1'b0),
         .async_in (core_in_reset),
         .sync_out (core_reset_seen)
     );
@@ -57,7 +61,7 @@ module tau_top_ahb (
         .RESET_VALUE (1'b0)
     ) acknowledge_sync (
         .clk      (hclk),
-        .reset    (reset),
+        .reset    (1'b0),
         .async_in (acknowledge),
         .sync_out (acknowledge_seen)
     );

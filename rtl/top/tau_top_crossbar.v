@@ -18,6 +18,8 @@ module tau_top_crossbar #(
     input  wire [7:0]   lane_valid,
     input  wire [407:0] lane_data,
     output wire [7:0]   lane_credit,
+    output wire [7:0]   entry_valid,
+    output wire [15:0]  entry_quarter,
     output reg  [7:0]   port_push,
     output reg  [511:0] port_word,
     input  wire [7:0]   port_credit
@@ -98,6 +100,17 @@ module tau_top_crossbar #(
         end
     end
 
+    // Words that take a queue entry, with the top two bits of their sequence
+    // number, for the sequence guard
+    assign entry_valid = band_valid & ~merged;
+
+    genvar index;
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : entry_event
+            assign entry_quarter[2*index+:2] = band_data[51*index+45+:2];
+        end
+    endgenerate
+
     // Lane queues, lanes 0 to 3 from the lower row and 4 to 7 from the upper
     wire [7:0]   port_open;
     wire [7:0]   port_open_next;
@@ -106,7 +119,6 @@ module tau_top_crossbar #(
     wire [511:0] offer_word;
     reg  [7:0]   taken;
 
-    genvar index;
     generate
         for (index = 0; index < 8; index = index + 1) begin : queue
             localparam DEPTH = index < 4 ? DEPTH_LOWER : DEPTH_UPPER;

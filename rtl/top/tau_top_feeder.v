@@ -4,8 +4,8 @@
 // sends quad q of the request to the tiles of column q, the lower tile for an
 // even sequence number and the upper tile for an odd one, as two beats on the
 // tile's inbound lane. A request is taken only when every tile of its row has
-// inbound credits for it and every record FIFO has a free slot, and req_ready
-// is computed one cycle ahead from those counts.
+// inbound credits for it, every record FIFO has a free slot and its sequence
+// number is free, and req_ready is computed one cycle ahead from those counts.
 //
 // Pipeline, counted in clock edges from the cycle in which a request is taken:
 //   edge 1  request register R1
@@ -35,6 +35,7 @@ module tau_top_feeder #(
     input  wire [3:0]    lower_quad_credit,
     input  wire [3:0]    upper_quad_credit,
     input  wire [3:0]    slot_release,
+    input  wire [3:0]    quarter_busy,
     output wire          table_read_enable,
     output wire [6:0]    table_read_address,
     input  wire [127:0]  table_read_data,
@@ -300,11 +301,18 @@ module tau_top_feeder #(
         end
     end
 
+    // Sequence numbers
+    // The first number of a quarter waits until no fetch word of that quarter
+    // is left inside the block.
+    wire [1:0] quarter_after = next_sequence[8:7] + 2'd1;
+    wire       number_if_taken = !(next_sequence[6:0] == 7'd127 && quarter_busy[quarter_after]);
+    wire       number_if_idle = !(next_sequence[6:0] == 7'd0 && quarter_busy[next_sequence[8:7]]);
+
     // Ready for the next cycle
     // Both outcomes of this cycle's handshake are prepared from registers, so
     // req_valid only selects between them.
-    wire ready_if_taken = row_has_credit[!next_sequence[0]] && slot_to_take;
-    wire ready_if_idle = row_has_credit[next_sequence[0]] && slot_to_keep;
+    wire ready_if_taken = row_has_credit[!next_sequence[0]] && slot_to_take && number_if_taken;
+    wire ready_if_idle = row_has_credit[next_sequence[0]] && slot_to_keep && number_if_idle;
 
     always @(posedge clk) begin
         if (reset) begin
