@@ -7,7 +7,6 @@ module tau_tb;
   localparam int MAX_REQ       = 4096;
   localparam int MAX_FETCH     = 65536;
   localparam int WINDOW        = 1024;
-  localparam int FILTER_HOLD   = 256;
   localparam int LATENCY_LIMIT = 28;
   localparam int GUARD_CYCLES  = 32;
   localparam int READ_WAIT_LIMIT = 40;
@@ -18,6 +17,16 @@ module tau_tb;
   // record has left the edge buffer (Fritzlar-TAU interface, Requests).
   localparam int RECORD_FIFO_SLOTS = 128;
   localparam int RECORD_HOLD_LIMIT = RECORD_FIFO_SLOTS;
+
+  // The filter takes the record of request s only after every fetch of
+  // request s - 384 has delivered its data, which keeps the numbers of words
+  // outside the block unique (Fritzlar-TAU interface, Fetch ports). Data
+  // arrives here when its word is taken.
+  localparam int SEQUENCE_NUMBERS = 512;
+  localparam int FILTER_DISTANCE  = 384;
+
+  // Sequence number runs
+  localparam int REUSE_HOLD_CYCLES = 1500;
 
   // Edge stage of a fetch port (Fritzlar-TAU specification, Band transport
   // and edge stages)
@@ -384,6 +393,8 @@ module tau_tb;
   bit          toggle_ready = 1'b0;
   logic [7:0]  fetch_ready_next = '1;
   logic [3:0]  rec_ready_next = '1;
+  bit          filter_takes_all = 1'b0;
+  int          filter_waits = 0;
 
   // per accepted request, indexed by k mod WINDOW
   int          open_request [WINDOW];
@@ -466,6 +477,14 @@ module tau_tb;
       if (accepted + 1 - taken[c] > RECORD_HOLD_LIMIT)
         fail($sformatf("request %0d accepted while column %0d holds %0d records, more than its FIFO has slots (%0d)",
                        accepted, c, accepted - taken[c], RECORD_HOLD_LIMIT));
+    if (accepted >= SEQUENCE_NUMBERS)
+      for (int q = 0; q < 4; q++)
+        if (!quad_complete(accepted - SEQUENCE_NUMBERS, q)) begin
+          fail($sformatf("request %0d accepted with sequence %0d while request %0d of the same number still has fetches of quad %0d inside the block",
+                         accepted, accepted % SEQUENCE_NUMBERS, accepted - SEQUENCE_NUMBERS, q));
+          report_open(accepted - SEQUENCE_NUMBERS);
+          break;
+        end
     open_request[w] = r;
     open_variants[w] = variants_now;
     for (int q = 0; q < 4; q++)
@@ -670,6 +689,17 @@ module tau_tb;
         fail($sformatf("record column %0d dropped or changed its record before it was taken", c));
   endfunction
 
+  function automatic bit filter_may_take(int column);
+    int older;
+    older = taken[column] - FILTER_DISTANCE;
+    if (filter_takes_all || older < 0)
+      return 1'b1;
+    for (int q = 0; q < 4; q++)
+      if (!quad_complete(older, q))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic void plan_ready();
     for (int p = 0; p < 12; p++) begin
       if (ready_phase_left[p] == 0) begin
@@ -700,7 +730,11 @@ module tau_tb;
         ready = 1'b0;
       else if (toggle_ready)
         ready = cycle[0];
-      rec_ready_next[c] = ready && (taken[c] - retired[c] < FILTER_HOLD);
+      if (ready && taken[c] < accepted && !filter_may_take(c)) begin
+        ready = 1'b0;
+        filter_waits++;
+      end
+      rec_ready_next[c] = ready;
     end
   endfunction
 
@@ -1933,10 +1967,9 @@ module tau_tb;
     drain();
   endtask
 
-  task automatic test_seqhold();
+  // The least used port lets the most records flow past the held one.
+  function automatic int least_used_port();
     int port, least;
-
-    // the least used port lets the most records flow past the held one
     port = 0;
     least = fetch_count + 1;
     for (int n = 0; n < 8; n++)
@@ -1944,8 +1977,96 @@ module tau_tb;
         least = port_load[n];
         port = n;
       end
-    note($sformatf("holding fetch port %0d (%0d of %0d fetches)", port, least, fetch_count));
+    return port;
+  endfunction
 
+  // The fabric resets for length cycles while the core is in reset. The
+  // transfers of the first cycles after hresetn rises must see the core in
+  // reset. An order is a row of S (STATUS read), W (staging write of word 0)
+  // and R (table read).
+  task automatic fabric_reset_in_core_reset(input int length, input int texture);
+    string orders [3] = '{"SSSWR", "WSRSS", "RSWSS"};
+    byte kinds [5];
+    int ids [5];
+    ahb_result_t result;
+
+    wait_status(3'b001, 3'b001, "the core to be seen in reset");
+    fabric_reset_hold = length;
+    while (hresetn)
+      @(posedge hclk);
+
+    for (int i = 0; i < 5; i++) begin
+      kinds[i] = orders[length % 3][i];
+      case (kinds[i])
+        "S": ahb_push(1'b0, 12'h804, 3'd2, '0, ids[i]);
+        "W": ahb_push(1'b1, 12'(texture * 16), 3'd2, random_word(), ids[i]);
+        default: ahb_push(1'b0, 12'(texture * 16 + 4 * below(4)), 3'd2, '0, ids[i]);
+      endcase
+    end
+
+    for (int i = 0; i < 5; i++) begin
+      string what;
+      ahb_wait(ids[i], result);
+      case (kinds[i])
+        "S": what = "STATUS read";
+        "W": what = "staging write";
+        default: what = "table read";
+      endcase
+      what = $sformatf("%s in fabric cycle %0d after a fabric reset of %0d cycles, core in reset", what,
+                       ahb_started[ids[i]], length);
+      if (i == 0 && ahb_started[ids[i]] != 1)
+        fail($sformatf("%s: it did not start in the first cycle", what));
+      if (kinds[i] == "S") begin
+        ahb_judge(result, 1'b0, (i == 0) ? 0 : -1, what);
+        if (result.rdata[0] !== 1'b1 || result.rdata[2] !== 1'b1 || result.rdata[31:3] != 0)
+          fail($sformatf("%s: reads %h, bits 0 and 2 must be 1", what, result.rdata));
+      end else begin
+        ahb_judge(result, 1'b1, -1, what);
+      end
+    end
+    if (rst_n)
+      fail("the core reset ended before the transfers after the fabric reset were done");
+  endtask
+
+  task automatic test_reset_nested();
+    int texture;
+
+    start_feeding(0);
+    while (accepted < 200)
+      core_cycles(1);
+
+    // the core stays in reset until every fabric reset is done
+    core_reset_hold = 1000000;
+    keep_feeding = 1'b0;
+    while (reset_edges < RESET_EDGES || feeding)
+      core_cycles(1);
+    request_plan.delete();
+
+    texture = spare_texture(0);
+    for (int length = 4; length <= 13; length++)
+      fabric_reset_in_core_reset(length, texture);
+
+    // a refused staging write of word 0 left nothing staged
+    core_reset_hold = 0;
+    wait_status(3'b111, 3'b000, "the core to leave reset and the guard to run out");
+    for (int w = 1; w < 3; w++)
+      ahb_write(12'(texture * 16 + 4 * w), 3'd2, random_word(), 1'b0, 0, "staging write after core reset");
+    ahb_write(12'(texture * 16 + 12), 3'd2, random_word(), 1'b1, -1,
+              "word 3 with word 0 written only during core reset");
+    for (int d = 0; d < desc_count && d < 4; d++)
+      for (int w = 0; w < 4; w++)
+        read_table_check(int'(desc_normal[d][135:128]), w, 3'd2, READ_WAIT_LIMIT, "table read after core reset");
+
+    start_feeding(request_count / 2);
+    while (accepted < 300)
+      core_cycles(1);
+    stop_feeding();
+  endtask
+
+  task automatic seqhold_on(input int port);
+    note($sformatf("holding fetch port %0d (%0d of %0d fetches)", port, port_load[port], fetch_count));
+
+    filter_waits = 0;
     fetch_hold_mask = 8'(1 << port);
     fetch_trickle = 0;
     keep_feeding = 1'b1;
@@ -1955,8 +2076,9 @@ module tau_tb;
 
     // hold the port until everything stops
     wait_until_stalled("a fetch port held");
-    note($sformatf("stalled after %0d requests, records held %0d %0d %0d %0d", accepted,
-                   taken[0] - retired[0], taken[1] - retired[1], taken[2] - retired[2], taken[3] - retired[3]));
+    note($sformatf("stalled after %0d requests, oldest with fetches outstanding %0d, records held %0d %0d %0d %0d",
+                   accepted, closed, taken[0] - retired[0], taken[1] - retired[1], taken[2] - retired[2],
+                   taken[3] - retired[3]));
 
     // then let it trickle, so that the filter's bound decides
     fetch_trickle = 4;
@@ -1967,8 +2089,71 @@ module tau_tb;
       core_cycles(1);
     keep_feeding = 1'b0;
     drain();
-    note($sformatf("%0d requests, most records held per column %0d %0d %0d %0d", accepted,
-                   max_held[0], max_held[1], max_held[2], max_held[3]));
+    note($sformatf("%0d requests, most records held per column %0d %0d %0d %0d, filter waited %0d column cycles",
+                   accepted, max_held[0], max_held[1], max_held[2], max_held[3], filter_waits));
+    if (filter_waits == 0)
+      fail("the filter never held a record back, so the run did not reach the filter's bound");
+  endtask
+
+  // One fetch port is held while the filter takes every record at once. The
+  // block must keep each number unique among the words inside it whatever the
+  // filter does, so it stops taking requests until the held words leave.
+  task automatic seqreuse_on(input int port, input int first_request);
+    int quiet;
+    longint start;
+
+    note($sformatf("holding fetch port %0d (%0d of %0d fetches)", port, port_load[port], fetch_count));
+    filter_takes_all = 1'b1;
+    fetch_hold_mask = 8'(1 << port);
+    fetch_trickle = 0;
+    start_feeding(first_request);
+
+    // hold until the block stops or the time is up
+    start = cycle;
+    quiet = 0;
+    while (cycle - start < REUSE_HOLD_CYCLES && quiet < 200) begin
+      int before_accepted, before_taken;
+      before_accepted = accepted;
+      before_taken = taken[0] + taken[1] + taken[2] + taken[3];
+      core_cycles(1);
+      if (accepted == before_accepted && taken[0] + taken[1] + taken[2] + taken[3] == before_taken)
+        quiet++;
+      else
+        quiet = 0;
+      last_progress = $realtime;
+    end
+    note($sformatf("after %0d cycles of the hold: %0d requests accepted, the oldest with fetches outstanding %0d",
+                   cycle - start, accepted, closed));
+    if (!fetch_valid[port])
+      fail($sformatf("no word waited at the held fetch port %0d", port));
+
+    fetch_hold_mask = '0;
+    stop_feeding();
+    drain();
+    filter_takes_all = 1'b0;
+  endtask
+
+  // The case's least used port serves one fetch only, slot 0 of a quad of
+  // request 19, so holding it from reset leaves that fetch inside the block
+  // while request 531, the next to get sequence number 19, comes up. The port
+  // used next least serves about 3% of quads: holding it tests the filter's
+  // bound and then, with a filter that takes every record, random reuse.
+  task automatic test_seqhold();
+    int single, rare;
+    single = least_used_port();
+    rare = -1;
+    for (int n = 0; n < 8; n++)
+      if (n != single && port_load[n] > 0 && (rare < 0 || port_load[n] < port_load[rare]))
+        rare = n;
+    seqreuse_on(single, 0);
+    seqhold_on(rare);
+    seqreuse_on(rare, below(request_count));
+  endtask
+
+  task automatic test_reset_fabric_all();
+    test_reset_fabric();
+    stop_feeding();
+    test_reset_nested();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2251,8 +2436,9 @@ module tau_tb;
       random_state = 32'h1;
 
     case (test_name)
-      "workload", "ready", "reset_core", "reset_fabric", "seqhold", "edge_stage":
+      "workload", "ready", "reset_core", "reset_fabric", "edge_stage":
         case_name = "workload";
+      "seqhold":  case_name = "seqreuse";
       "latency":  case_name = "latency";
       "collide":  case_name = "collide";
       "corners":  case_name = "corners";
@@ -2306,7 +2492,7 @@ module tau_tb;
       "ahb":          test_ahb();
       "rewrite":      test_rewrite();
       "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
+      "reset_fabric": test_reset_fabric_all();
       "seqhold":      test_seqhold();
       "edge_stage":   test_edge_stage();
       default: ;

@@ -774,6 +774,84 @@ def ahb_case(rng):
     return descriptors, requests
 
 
+def block_on_port(rng, desc, port, avoid=()):
+    """A random block of a 256 x 256 level 0 on the given fetch port."""
+    while True:
+        bx = rng.randrange(64)
+        by = rng.randrange(64)
+        if model.fetch_port(model.block_number(desc, 0, bx, by)) == port and (bx, by) not in avoid:
+            return bx, by
+
+
+def inside_block(rng, block):
+    """A texel point whose bilinear taps stay inside the block."""
+    bx, by = block
+    return ((4 * bx + 1.5 + rng.random() * 0.5) / 256, (4 * by + 1.5 + rng.random() * 0.5) / 256)
+
+
+def block_quad(rng, first, second=None):
+    """Pixels 0 and 1 in the first block and pixels 2 and 3 in the second, so
+    that the first block takes slot 0."""
+    second = second or first
+    return quad([inside_block(rng, first), inside_block(rng, first), inside_block(rng, second),
+                 inside_block(rng, second)])
+
+
+def placed_requests(rng, desc, texture, count, quad_ports):
+    """Requests whose quads each cover the blocks on the ports that quad_ports
+    gives for (request, quad), one or two of them."""
+    requests = []
+    for index in range(count):
+        pixels = []
+        for quad_index in range(4):
+            ports = quad_ports(index, quad_index)
+            first = block_on_port(rng, desc, ports[0])
+            second = block_on_port(rng, desc, ports[1], avoid=(first,)) if len(ports) > 1 else None
+            pixels += block_quad(rng, first, second)
+        requests.append(Request(texture, 0, pixels))
+    return requests
+
+
+def check_ports(name, words, requests, quad_ports):
+    for index, request in enumerate(requests):
+        for quad_index in range(4):
+            coords = [value for pixel in request.pixels[4 * quad_index:4 * quad_index + 4] for value in pixel]
+            fetches, _, level = model.quad_outputs(words, coords, 0)
+            ports = [model.fetch_port(number) for number, _, _ in sorted(fetches, key=lambda fetch: fetch[2])]
+            if level != 0 or ports != list(quad_ports(index, quad_index)):
+                raise SystemExit(f"{name}: request {index} quad {quad_index} fetches on ports {ports}")
+
+
+def seqreuse_case(rng):
+    """One block per quad. Port 2 serves only slot 0 of quad 1 of request 19,
+    whose slot 1 is on another port, and about 3% of quads need port 0. Holding
+    port 2 leaves one fetch inside the block while every later request
+    completes, and request 531 is the next to get sequence number 19. Holding
+    port 0 stops about one request in nine."""
+    held = 2
+    late = 19
+    rare = 0
+    words = model.encode_descriptor(0x00_5000_0000, 256, 256, model.REPEAT, model.REPEAT, 0, 0)
+    desc = model.decode_descriptor(words)
+    common = [port for port in range(8) if port not in (held, rare)]
+    plan = []
+    for index in range(640):
+        ports = [[rare] if rng.random() < 0.03 else [port] for port in rng.sample(common, 4)]
+        if index == late:
+            ports[1] = [held, common[0]]
+        plan.append(ports)
+
+    def quad_ports(index, quad_index):
+        return plan[index][quad_index]
+
+    requests = placed_requests(rng, desc, 20, len(plan), quad_ports)
+    check_ports("seqreuse", words, requests, quad_ports)
+    share = sum(1 for ports in plan for item in ports if rare in item) / (4 * len(plan))
+    if not 0.02 <= share <= 0.04:
+        raise SystemExit(f"seqreuse: {share:.3f} of quads need port {rare}")
+    return {20: words}, requests
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
@@ -796,6 +874,10 @@ def main():
 
     descriptors, requests = ahb_case(random.Random(6))
     write_case(args.out, "ahb", descriptors, requests, max_fetches_per_quad=2, max_port_load=1.0)
+
+    descriptors, requests = seqreuse_case(random.Random(7))
+    write_case(args.out, "seqreuse", descriptors, requests, max_fetches_per_quad=2, max_port_load=1.0)
+
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@ import pytest
 from tau_model import bias_from_field, request_outputs
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-CASE_NAMES = ["workload", "latency", "collide", "corners", "rewrite", "ahb"]
+CASE_NAMES = ["workload", "latency", "collide", "corners", "rewrite", "ahb", "seqreuse"]
 
 
 def read_hex(path, digits):
