@@ -132,8 +132,10 @@ table.
      - A 7-bit sequence number is reused while a fetch of the older request
        waits on a stalled port, so the filter pairs data with the wrong
        record.
-     - The fetch word carries a 9-bit sequence number, and the interface
-       bounds the records that the filter may hold at 256.
+     - The fetch word carries a 9-bit sequence number. A sequence guard keeps
+       a number from being handed out while a word of its previous holder is
+       inside the block, and the interface gives the filter a rule for words
+       that have left it.
      - ``seqhold``
    * - D4
      - serious

@@ -252,27 +252,27 @@ A reset of either domain alone is defined, and the two can be asserted and
 released in either order.
 
 ``rst_n`` alone
-   ``req_ready`` and every fetch and record output drop at the sixth rising
-   edge of ``clk`` after ``rst_n`` is first sampled low. Requests in flight
-   are lost, among them the words waiting in the ports' edge buffers. After
-   ``rst_n`` rises, ``req_ready`` stays low until every tile has left reset and
-   every credit counter is loaded, about 20 cycles. The first request then gets
-   sequence number 0. The descriptor table keeps its contents. While the core
-   is in reset, ``STATUS`` bit 0 is 1 and table transfers end with ERROR. A
-   commit answered OKAY before the reset may or may not reach the table.
+   The outputs fall and ``req_ready`` rises again at the edges given in
+   *Fritzlar-TAU interface*, Resets. Requests in flight are lost, among them
+   the words waiting in the ports' edge buffers. The first request after the
+   reset gets sequence number 0. The descriptor table keeps its contents. While
+   the core is in reset, ``STATUS`` bit 0 is 1 and table transfers end with
+   ERROR. A commit answered OKAY before the reset may or may not reach the
+   table.
 
 ``hresetn`` alone
    The slave drops its staged bytes, write buffer and handshake. Requests,
    fetches and records go on unchanged, and a commit that has already reached
    the core domain is written. In the first cycle after ``hresetn`` rises, a
-   read of ``ID`` or ``STATUS`` and a staging write finish with no wait state.
+   read of ``ID`` or ``STATUS`` finishes with no wait state, and ``STATUS``
+   bit 0 already shows whether the core is in reset.
 
-After either reset the slave starts no crossing until 32 ``hclk`` cycles after
-it sees the core out of reset, and then only once the core's acknowledge reads
-0. A table read or commit issued in that time waits (``STATUS`` bit 2 shows
-the guard running). When ``hresetn`` rises first, software can read
-``STATUS`` to see when the core has left reset.
-
+After either reset the slave starts no crossing while its guard runs
+(``STATUS`` bit 2, defined in *Fritzlar-TAU interface*, Resets), and then only
+once the core's acknowledge reads 0. A table read or commit issued in that time
+waits. The guard holds for a ``clk`` period of at most 5 ``hclk`` periods
+(*Fritzlar-TAU specification*, Clocks, resets and modes). When ``hresetn``
+rises first, software can read ``STATUS`` to see when the core has left reset.
 
 Port budgets
 ------------
@@ -329,8 +329,8 @@ The slave answers ERROR, and writes nothing, for a size above a word or an
 unaligned address, a write to ``ID``, ``STATUS`` or any address from 0x808 up,
 a read from 0x808 up, any table transfer while the core is in reset, and a
 word-3 write that is not a 32-bit write or whose texture does not have words 0
-to 2 fully staged. A table read has wait states, about 12 ``hclk`` cycles and
-at most about 20.
+to 2 fully staged. A table read has wait states, bounded in *Fritzlar-TAU
+interface*, AHB-Lite slave.
 
 
 Scan

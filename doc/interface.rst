@@ -61,7 +61,9 @@ sequence number appears in every fetch word, and its low seven bits select the
 record's slot. The block accepts request *s* only when every column's record
 FIFO has room for it, that is when the records of request *s* - 128 have left
 the block on ``rec_data``. A column therefore never holds more than 128
-accepted records.
+accepted records. When *s* is a multiple of 128, the block also waits until no
+fetch word of requests *s* - 512 to *s* - 385 is left inside it, so a number
+is never handed out while a word of its previous holder waits at a port.
 
 
 Fetch ports
@@ -83,12 +85,16 @@ The outcome where fetches meet:
   and is not part of the interface.
 * The order of words is free, within a port and across ports. The filter
   matches data to records by sequence number, quad and slot. Each port serves
-  the eight tile lanes round-robin, so a waiting fetch is passed over by at
-  most seven words from other tiles.
-* Sequence numbers are unique among outstanding fetches as long as the filter
-  holds at most 256 accepted records whose fetch data has not all arrived. With
-  128 FIFO slots and that bound, no two requests whose numbers differ by 512
-  can both have a fetch inside the block.
+  the eight tile lanes round-robin, so a fetch that its lane queue offers to the
+  port is passed over by at most seven words from other tiles, counted from the
+  cycle of the offer. A queue withdraws an offer only while the port's edge
+  buffer is full, and the count starts again when the offer is made again.
+* Sequence numbers are unique among the fetch words inside the block (see
+  Requests). Words that have left the block keep unique numbers as long as the
+  filter takes a column's record of request *s* only after every fetch of
+  request *s* - 384 has delivered its data. The block takes request *s* only
+  after the records of request *s* - 128 have left, and so only after all data
+  of request *s* - 512 has arrived.
 
 
 Record ports
@@ -114,7 +120,8 @@ address         name          rw     contents
 0x000 - 0x7FF   table         rw     texture ``t = haddr[10:4]``, word ``haddr[3:2]``
 0x800           ``ID``        r      0x54415531, no wait state
 0x804           ``STATUS``    r      bit 0 core domain in reset, bit 1 commit pending,
-                                     bit 2 handshake guard running, other bits 0
+                                     bit 2 handshake guard running (see Resets),
+                                     other bits 0
 ==============  ============  =====  ===========================================================
 
 ERROR is answered, and nothing is written, for:
@@ -128,17 +135,22 @@ ERROR is answered, and nothing is written, for:
 
 Writes to words 0 to 2 go to a staging register in the slave and finish with no
 wait state. The slave keeps the staged texture index and one valid bit per
-staged byte. A write to another texture clears all valid bits first. A 32-bit
+staged byte. A write to another texture clears all valid bits first. A
+transfer answered with ERROR changes nothing, neither the staged bytes and
+their valid bits nor the staged texture. A 32-bit
 write to word 3 of the staged texture, with all twelve bytes staged, commits the
 whole descriptor (words 0 to 3) into a one-deep write buffer and clears the
 valid bits. An isolated commit finishes with no wait state. A commit that finds
-the buffer still full waits until it empties. The buffer crosses to the core
+the buffer still full waits until it empties. At the rated clocks, ``STATUS``
+bit 1 clears at most 8 ``hclk`` cycles after an isolated commit's OKAY. The buffer crosses to the core
 domain, where the descriptor is written to the table in one core cycle.
 Software that changes one field still writes all four words.
 
-A table read crosses to the core domain and back, so it has wait states (about
-12 ``hclk`` cycles, more while requests change texture every cycle, at most
-about 20). It returns the word as held in the table, on all four byte lanes of
+A table read crosses to the core domain and back, so it has wait states. A
+table read waits at most 19 ``hclk`` cycles at the rated clocks, and a read or
+commit behind a commit still in the write buffer at most 27. These bounds allow
+one extra cycle in each synchronizer, and they apply outside the guard time
+(see Resets). It returns the word as held in the table, on all four byte lanes of
 ``ahb_hrdata`` whatever the size. A read issued after a
 commit (in bus order) returns the committed value, because the read waits for
 the write buffer to empty first.
@@ -154,35 +166,39 @@ Each request reads its descriptor once, in the feeder, and uses all of it. A
 commit of texture *t* while requests use *t* gives each request either the old
 or the new descriptor, never a mixture. Every request accepted after
 ``STATUS`` bit 1 has been read as 0, following the commit's OKAY, uses the new
-descriptor. Requests accepted between the commit's OKAY and that point may use
-either.
+descriptor. Requests accepted before the commit's OKAY use the old descriptor.
+Requests accepted between the commit's OKAY and that point may use either.
 
 
 Resets
 ------
 
-``rst_n`` alone: all fetch and record outputs and ``req_ready`` drop at the
-sixth rising edge of ``clk`` after ``rst_n`` is first sampled low,
-requests in flight are lost, among them the fetches and records already
-waiting in the ports' edge buffers, and ``req_ready`` stays low until the block is
-ready again (about 20 cycles after ``rst_n`` rises). The first request after
-reset has sequence number 0. The descriptor table keeps its contents. A table
-transfer that is waiting when the slave sees the core in reset ends with ERROR.
-A commit that was answered OKAY before the reset may or may not reach the
-table.
+``rst_n`` alone: ``req_ready``, ``fetch_valid`` and ``rec_valid`` are 0 after
+the fifth rising edge of ``clk``, counting the edge that first samples
+``rst_n`` low as the first. Requests in flight are lost, among them the fetches
+and records already waiting in the ports' edge buffers. ``req_ready`` rises
+with the 22nd rising edge of ``clk`` that samples ``rst_n`` high, and the first
+request after reset has sequence number 0. The descriptor table keeps its
+contents. While the slave sees the core in reset, ``STATUS`` bit 0 is 1 and
+table transfers end with ERROR, also one that was waiting when the slave saw
+the core enter reset. A commit that was answered OKAY before the reset may or
+may not reach the table.
 
 ``hresetn`` alone: the slave drops its staged bytes, write buffer and
 handshake. Requests and their fetches and records go on unchanged. A commit
-that had already reached the core domain is written.
+that had already reached the core domain is written. The slave's view of the
+core is kept through ``hresetn``, so ``STATUS`` bit 0 is right from the first
+cycle after ``hresetn`` rises.
 
-After either reset the slave starts no crossing for a guard time, 32 ``hclk``
-cycles after the core is seen out of reset, and then only once the core's
-acknowledge reads 0. This keeps a late acknowledge from the core from
-completing a new transfer. In the first cycle after ``hresetn`` rises, a read of
-``ID`` or ``STATUS`` and a staging write finish with no wait state, and a table
-read or commit waits until the guard has run out. During a core reset, table
-transfers end with ERROR.
-
+After either reset the slave starts no crossing while ``STATUS`` bit 2 is 1,
+and then only once the core's acknowledge reads 0. This keeps a late
+acknowledge from the core from completing a new transfer. Bit 2 is 1 in the
+first 32 ``hclk`` cycles after ``hresetn`` rises, in the 32 ``hclk`` cycles
+that begin with the first in which bit 0 reads 0, and while bit 0 is 1 except
+in the first cycle in which it reads 1. In the first cycle after ``hresetn``
+rises, a read of ``ID`` or ``STATUS`` finishes with no wait state. With the
+core out of reset, a staging write then does too, and a table read or commit
+waits until the guard has run out.
 
 Scan
 ----

@@ -38,7 +38,10 @@ clock      port        period func   period shift   domain
 ``hclk``   ``hclk``    2.5 ns        10 ns          AHB-Lite slave and its handshake half
 =========  ==========  ============  =============  =========================================
 
-The two clocks are asynchronous. ``rst_n`` resets the core domain. It is an
+The two clocks are asynchronous. The slave's guard of 32 ``hclk`` cycles must
+outlast the core seeing the slave's request fall and dropping its acknowledge
+(up to five ``clk`` cycles) and the slave's own synchronizer, so it covers a
+``clk`` period of at most 5 ``hclk`` periods. ``rst_n`` resets the core domain. It is an
 asynchronous active-low input, synchronized by three flip-flops on ``clk``,
 and every flip-flop behind the synchronizer uses a synchronous reset, because
 no ASAP7 scan flip-flop has an asynchronous one.
@@ -70,24 +73,21 @@ What a reset of one domain alone does:
 
 ``rst_n`` alone
    Every core register is cleared: the feeder, all tiles, the band lanes, the
-   crossbar queues and edge buffers, and the valid bits and pointers of the
-   record FIFOs. Requests in flight are dropped, and ``fetch_valid`` and
-   ``rec_valid`` are low from the sixth rising edge of ``clk`` after ``rst_n``
-   is first sampled low (three synchronizer stages, one distribution register
-   and the output register). The descriptor table's
-   contents are kept. The next accepted request gets sequence number 0.
-   ``req_ready`` stays low until every tile has left reset and every credit
-   counter is loaded (about 20 cycles). While the core is in reset the AHB
-   slave answers table transfers with ERROR (see *Fritzlar-TAU interface*,
-   AHB-Lite slave).
+   crossbar queues and edge buffers, the sequence guard, and the valid bits and
+   pointers of the record FIFOs. Requests in flight are dropped. The outputs
+   fall after three synchronizer stages, one distribution register and the
+   output register, and ``req_ready`` rises once every tile has left reset and
+   every credit counter is loaded. The edges at which both happen are given in
+   *Fritzlar-TAU interface*, Resets. The descriptor table's contents are kept.
+   The next accepted request gets sequence number 0.
 
 ``hresetn`` alone
    The AHB-Lite slave is cleared: its staged words and their valid bits, the
-   write buffer and the handshake. The core domain goes on serving requests.
-   A descriptor commit that has already reached the core domain is written to
-   the table. After the reset the slave starts no handshake for a guard time
-   (see *Handshake and guard*).
-
+   write buffer and the handshake. Its synchronizers of the core's reset and
+   acknowledge keep sampling, so its view of the core stays right. The core
+   domain goes on serving requests. A descriptor commit that has already
+   reached the core domain is written to the table. After the reset the slave
+   starts no handshake for a guard time (*Fritzlar-TAU interface*, Resets).
 
 Request format
 --------------
@@ -183,7 +183,8 @@ the quad, in parallel with the wrap. With ``W = width_m1 + 1`` and
 3. Squares and sums, exact, with 16 fraction bits:
    ``Lx = Aux**2 + Avx**2``, ``Ly = Auy**2 + Avy**2``, ``rho2 = max(Lx, Ly)``
    (49 bits).
-4. Log: if ``rho2`` is 0 the LOD is 0. Otherwise *e* is the position of its
+4. Log: if ``rho2`` is 0, ``lod`` is 0 at step 5, and steps 6 to 9 apply, so
+   the bias is still added. Otherwise *e* is the position of its
    leading one (0 to 48) and *i* is the six bits below it
    (``(rho2 << (48 - e))[47:42]``, zeros where the bits run out). Then
    ``log2rho2 = (e - 16) * 256 + T[i]`` in units of 1/256.
@@ -407,6 +408,19 @@ A record's FIFO slot goes back to the feeder only when the edge buffer returns
 the record's credit, so a column holds at most 128 records from its FIFO to its
 pins.
 
+A sequence guard beside the crossbar counts the fetch words inside the block
+for each quarter of the number space (the top two bits of ``seq``). A word is
+counted from the cycle in which it takes a lane queue entry until its edge
+buffer returns its credit. The feeder hands out a number that begins a quarter
+(a multiple of 128) only while that quarter's count is 0, so no number is
+handed out while a word of the request that last had it, 385 to 512 requests
+older, waits at a port. A fetch that a tile has not yet issued needs no count,
+because a tile that cannot issue takes no more beats and the feeder stops
+within a few tens of requests once that tile's inbound credits run out. The
+counts are 8 bits wide (104 queue entries and 24 edge buffer words at most).
+They reach the feeder through three registers, so a quarter reads busy for a
+few cycles after its last word has left.
+
 
 Tile ports and lanes
 --------------------
@@ -428,7 +442,9 @@ transport register, the tile's credit register and its counter. An upper lane
 adds one feedthrough register each way, 12 cycles. The queues hold 2 entries
 more than the loop (12 for a lower lane, 14 for an upper one), so a lane keeps
 its rate while its port serves other lanes for a cycle or two. The tile's
-counter takes up to 31 credits.
+counter takes up to 31 credits. Each inbound entry holds one beat, and the
+queue has 12 entries. The tile counts credit pulses and takes inbound beats
+from the second rising edge of ``clk`` that samples ``rst_n`` high.
 
 =====================  ======  ======  ====================================================
 port                   dir     bits    meaning
