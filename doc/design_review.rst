@@ -92,6 +92,7 @@ table.
      - The band is about 76 um tall, holds every east pin, and keeps a
        corridor of at least 25 um free of macros.
      - top global route without overflow, floorplan check of pin edges
+       (``make checks-top-targets``)
    * - R11
      - serious
      - The SRAMs' typical-only Liberty asks 50 ps of hold on every macro input,

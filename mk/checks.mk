@@ -16,7 +16,7 @@ CHECKS_TOP_CHAINS   ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
 CHECKS_TOP_LAYOUT   ?= $(firstword $(wildcard $(CHECKS_TOP_RESULTS)/6_final.odb) $(BUILD)/top/placed.odb)
 
 CHECKS_STEPS := checks-fourstate checks-scan-tile checks-scan-top checks-cells-tile checks-cells-top \
-	checks-clock checks-top-floorplan top-band-cuts top-gate-check
+	checks-clock checks-top-floorplan checks-top-targets top-band-cuts top-gate-check
 
 .PHONY: checks checks-bad $(CHECKS_STEPS)
 
@@ -54,6 +54,9 @@ checks-clock: ## flat insertion delay, skew, setup and hold over tiles and top a
 
 checks-top-floorplan: ## channels, tile crossings, tied inputs, reserved M7 tracks and macros of the top
 	scripts/check_top_floorplan.sh $(CHECKS_TOP_LAYOUT) flow/top/config.mk
+
+checks-top-targets: ## pin edges and layers, supply pins, routing layers, keep-outs, scan flops and macros of the top
+	scripts/check_floorplan.sh top $(CHECKS_TOP_LAYOUT) flow/top/config.mk
 
 # Broken inputs
 # Each is made from the input that the check takes, and the check must fail
@@ -103,6 +106,13 @@ checks-bad: ## every own check must fail on a broken copy of its input
 		echo "check_top_floorplan passed a shifted tile and a strap on a reserved track"; exit 1; fi
 	grep '^FAIL crossing alignment' $(CHECKS_BAD)/top_floorplan.log
 	grep '^FAIL reserved M7 tracks' $(CHECKS_BAD)/top_floorplan.log
+
+	REQUEST_EAST_FROM=$(CHECKS_TOP_LAYOUT) REQUEST_EAST_TO=$(CHECKS_BAD)/top_request_east.odb \
+		openroad -no_splash -no_init -exit -threads 1 tests/checks/request_east.tcl > $(CHECKS_BAD)/request_east.log 2>&1
+	if scripts/check_floorplan.sh top $(CHECKS_BAD)/top_request_east.odb flow/top/config.mk \
+		> $(CHECKS_BAD)/top_pins.log 2>&1; then \
+		echo "check_floorplan passed a top with req_valid on the east edge"; exit 1; fi
+	grep '^FAIL pin edge: .*req_valid on east, planned south' $(CHECKS_BAD)/top_pins.log
 
 	if BAND_ODB=$(BAND_ROUTED_ODB) BAND_CSV=$(CHECKS_BAD)/band_cuts.csv BAND_LIMIT=0.05 \
 		openroad -no_splash -no_init -exit -threads 1 scripts/band_cuts.tcl > $(CHECKS_BAD)/band_cuts.log 2>&1; then \

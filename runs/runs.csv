@@ -105,3 +105,4 @@ ci-019,2026-12-23,both,ci,bd90c87,,,,,,,,bash .ci/run on a clean clone with an e
 release-004,2026-12-23,both,signoff,2617f32,7.8,0.0,6.9,0,0,16767.9,102862,"make signoff from a clean clone in an empty build folder, one command, 240 min: tile SIGNOFF PASS (26 passed; 28 with --release after the locked limits were linked beside the clone), setup +11.1/+113.0/+165.0, hold +10.1/+8.8/+2.5 ps SS/TT/FF; top SIGNOFF FAIL on electrical alone (28 slew pins of net49262 over 320 ps at SS, worst 356.6 ps), setup +7.8/+114.8/+169.6, hold +22.0/+12.4/+6.9 ps, port skew 44.0 ps, clock slew 49.9 ps; make checks 9/9 (flat insertion 593.4/413.5, skew 86.3/92.3 ps), checks-bad passed, throughput 100/100/26; make handoff read back both levels"
 ci-020,2026-12-23,both,ci,f99da71,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 10.5 min; 6 passed 0 failed
 ci-021,2026-12-23,both,ci,0bb06b5,,,,,,,,bash .ci/run on a clean clone with an empty HOME: 10.7 min; 6 passed 0 failed
+checks-012,2026-12-24,top,place,e98472e,,,,,,,,"block mode of check_floorplan on build/top/placed.odb from make top-place in an empty build folder, working tree: every item passes (2475 signal pins on their edges and layers, supply pins on M7, 22613 scan flops, 22 macros); the copy with req_valid on the east edge fails on pin edge alone"

@@ -28,7 +28,14 @@ proc offenders {items} {
 # Targets by level
 set top_layer [dict get {tile M6 top M7} $level]
 set supply_layer [dict get {tile M6 top M7} $level]
-set pin_layers [dict get {tile {M5 M3} top {M2 M3 M4 M5 M6 M7}} $level]
+
+# Pin layers by edge
+# The block keeps the layers that chip integration is given (south M5, east M4
+# and M6, west M4), each running across its edge.
+set pin_layers [dict get {
+    tile {north {M5 M3} south {M5 M3}}
+    top {south M5 east {M4 M6} west M4}
+} $level]
 
 # Routing layers in the settings
 result [expr {$::env(CHECK_MAX_ROUTING_LAYER) eq $top_layer}] "routing layer" \
@@ -49,14 +56,16 @@ proc edge_of {box die} {
 }
 
 # Side that a port belongs on
+# A block port outside the groups of the port table has no side, so it fails.
 proc side_of {level port} {
     if {$level eq "tile"} {
         return [expr {[string match up_* $port] ? "north" : "south"}]
     }
     switch -glob $port {
+        req_* - scan_* - clk - rst_n { return south }
         fetch_* - rec_* { return east }
         ahb_* - hclk - hresetn { return west }
-        default { return south }
+        default { return none }
     }
 }
 
@@ -65,46 +74,64 @@ set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set wrong_edge {}
 set wrong_layer {}
 set supply_pins {}
+set supplies [dict create]
 set pin_x [dict create]
 set south 0
 foreach bterm [$block getBTerms] {
     set port [$bterm getName]
-    set pins [$bterm getBPins]
-    if {![llength $pins]} {
-        lappend wrong_edge "$port (not placed)"
-        continue
+    set boxes {}
+    foreach pin [$bterm getBPins] {
+        lappend boxes {*}[$pin getBoxes]
     }
-    set boxes [[lindex $pins 0] getBoxes]
-    set box [lindex $boxes 0]
-    set layer [[$box getTechLayer] getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
-        foreach pin $pins {
-            foreach shape [$pin getBoxes] {
-                if {[[$shape getTechLayer] getName] ne $supply_layer} {
-                    lappend supply_pins "$port on [[$shape getTechLayer] getName]"
-                }
+        if {[llength $boxes]} {
+            dict incr supplies [$bterm getSigType]
+        }
+        foreach shape $boxes {
+            if {[[$shape getTechLayer] getName] ne $supply_layer} {
+                lappend supply_pins "$port on [[$shape getTechLayer] getName]"
             }
         }
         continue
     }
-    set edge [edge_of $box $die]
-    if {$edge ne [side_of $level $port]} {
-        lappend wrong_edge "$port ($edge)"
+    if {![llength $boxes]} {
+        lappend wrong_edge "$port (not placed)"
+        continue
     }
-    if {$layer ni $pin_layers} {
-        lappend wrong_layer "$port ($layer)"
+    set side [side_of $level $port]
+    foreach box $boxes {
+        set edge [edge_of $box $die]
+        set layer [[$box getTechLayer] getName]
+        if {$edge ne $side} {
+            lappend wrong_edge "$port on $edge, planned $side"
+        }
+        if {![dict exists $pin_layers $edge] || $layer ni [dict get $pin_layers $edge]} {
+            lappend wrong_layer "$port on $layer at $edge"
+        }
     }
-    if {$edge eq "south"} {
+    set box [lindex $boxes 0]
+    if {[edge_of $box $die] eq "south"} {
         incr south
     }
     dict set pin_x $port [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-result [expr {![llength $wrong_edge]}] "pin edge" \
+set wrong_edge [lsort -unique $wrong_edge]
+set wrong_layer [lsort -unique $wrong_layer]
+set layer_text {}
+dict for {edge layers} $pin_layers {
+    lappend layer_text "$edge [join $layers { or }]"
+}
+result [expr {[dict size $pin_x] > 0 && ![llength $wrong_edge]}] "pin edge" \
     "[dict size $pin_x] signal pins on their edges[offenders $wrong_edge]"
-result [expr {![llength $wrong_layer]}] "pin layer" \
-    "signal pins on [join $pin_layers { or }][offenders $wrong_layer]"
+result [expr {[dict size $pin_x] > 0 && ![llength $wrong_layer]}] "pin layer" \
+    "signal pins on [join $layer_text {, }][offenders $wrong_layer]"
+foreach kind {POWER GROUND} {
+    if {![dict exists $supplies $kind]} {
+        lappend supply_pins "no $kind pin"
+    }
+}
 result [expr {![llength $supply_pins]}] "supply layer" \
-    "supply pins on $supply_layer[offenders $supply_pins]"
+    "power and ground pins on $supply_layer[offenders $supply_pins]"
 
 if {$level eq "tile"} {
     set misaligned {}
