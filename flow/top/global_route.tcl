@@ -66,6 +66,25 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
 set final_route_log [utl::teeStringEnd]
 
+# Overflow left by the incremental routes
+# An incremental route runs none of the router's extra iterations against overflow. In
+# release-005 the repairs left 8 overflows at the east end (x 470, y 69 um) after a first
+# route with none, and the stage stopped at the gate below. The whole design is then
+# routed once more with those iterations.
+proc route_overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "FLW-0941 the route printed no congestion table"
+  }
+  return $overflow
+}
+if {[route_overflow $final_route_log] > 0} {
+  puts "The incremental route left overflow [route_overflow $final_route_log]; routing again in full"
+  utl::teeStringBegin
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt \
+    -congestion_iterations $::env(TOP_GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose
+  set final_route_log [utl::teeStringEnd]
+}
+
 estimate_parasitics -global_routing
 puts "After repair on global-route parasitics"
 report_wns -digits 1
@@ -79,11 +98,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 
 # Gate to the detailed route: no overflow left and setup within 5% of the period
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $final_route_log -> overflow]} {
-  error "FLW-0941 the final incremental route printed no congestion table"
-}
+set overflow [route_overflow $final_route_log]
 if {[regexp {GRT-0115} $final_route_log] && $overflow == 0} {
-  error "FLW-0942 the final incremental route reports congestion with a zero overflow total"
+  error "FLW-0942 the final route reports congestion with a zero overflow total"
 }
 set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set limit [expr {-0.05 * [get_property [get_clocks clk] period]}]
