@@ -12,15 +12,13 @@ Tile
 ----
 
 The tile is one master placed eight times, all R0. Its outline is 3:2 wide and
-sized from the synthesized cell count for 52% utilization. At about
-0.15 um2 per cell after scan and repair, 24,000 cells take 3,600 um2, so the
-core is 6,900 um2, which gives about 102 x 68 um. The floorplan script
-computes the outline from the netlist's cell area in the same way.
-
-The first synthesis gave about 34,500 cells rather than 24,000 (see the
-runs), and the floorplan script sized the outline from that count to
-136.08 x 90.72 um. The block grows with it to 586.27 x 271.35 um, with the
-same band height and channel widths.
+sized for 52% utilization by the floorplan script. The script counts the
+synthesized netlist's logic cells, buffers and ties left out, and allows
+0.15 um2 for each after scan and repair. The 40,321 logic cells (of 47,924)
+need a core of about 11,630 um2, 132.1 um wide at 3:2, and with the core margin
+and a whole number of 8-row bands the outline is 136.08 x 90.72 um. The
+requirements estimate 24,000 cells for the tile, about half of what it has
+(*Fritzlar-TAU specification*, Sizes).
 
 Pins are on the north and south edges only, on M5 at two-track spacing
 (0.096 um), which leaves about 1,060 sites per edge.
@@ -60,7 +58,7 @@ pin, so 76 um hold 790 + 590 sites, enough for 1,304 with little spare. The
 pins fill the edge from the south: fetch ports 0 to 7, then record columns 0
 to 3, each as valid, ready and data.
 
-With the tiles of the first synthesis the block is 586.27 um wide. Its band is
+With these tiles the block is 586.27 um wide. Its band is
 made 89.1 um tall rather than 76, close to the most that the outline goal of
 168,000 um2 allows with a 4.3 um north strip, because the east end holds the
 lane queues and the edge buffers (below). The block is then

@@ -7,8 +7,7 @@ Fritzlar-TAU is delivered as one hard macro, ``tau_top``, of
 along the south edge that holds the top's own logic and 14 SRAM macros
 (``fakeregfile_128x64``). The ports and registers are specified in
 *Fritzlar-TAU interface*, and this page adds what chip integration needs
-beyond them. Both levels are signed off, as described under
-`Sign-off status`_.
+beyond them. What is signed off is given under `Sign-off status`_.
 
 
 Views
@@ -369,16 +368,11 @@ drop.
 Sign-off status
 ---------------
 
-The tile is signed off. Its layout of tile-019, a rebuild from an empty build
-folder, gave SIGNOFF PASS, as tile-018, tile-016 and tile-013 did before. Its
-worst hold is +2.4 ps at the fast corner, on the scan feedthrough port
-``ft_scan_out[0]``, and +7.5 ps at register inputs.
-
-The block is signed off. Its layout of top-033, the first with the clock ECO
-after routing, gave SIGNOFF PASS with 29 checks passed: setup +11.5 ps and
-hold +21.6 ps at the slow corner, hold +5.9 ps at the fast one, port skew
-45.2 ps against 47.15 ps, IR drop 0.98% on VDD and 1.08% on VSS. Across both
-levels the flat check meets setup, hold, insertion delay and skew at both
-corners (top-033). The block's views in ``build/handoff/tau_top`` are written
-from that layout. ``make signoff`` has not yet been run from an empty build
-folder as one command, so no release has been tagged.
+The latest ``make signoff`` from a clean checkout in an empty build folder
+(release-005) gave SIGNOFF PASS for the tile and no sign-off for the block,
+whose route stopped at its global route gate. The requirements call the
+design signed off only when one such run passes at every level, so the block
+is not signed off on its current RTL. The views in ``build/handoff`` come from
+whatever layouts the build folder holds. The figures of the block in these
+notes are those of top-033, which gave SIGNOFF PASS on the RTL before the
+sequence guard and the slave's reset change.

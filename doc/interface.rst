@@ -63,7 +63,9 @@ FIFO has room for it, that is when the records of request *s* - 128 have left
 the block on ``rec_data``. A column therefore never holds more than 128
 accepted records. When *s* is a multiple of 128, the block also waits until no
 fetch word of requests *s* - 512 to *s* - 385 is left inside it, so a number
-is never handed out while a word of its previous holder waits at a port.
+is never handed out while a word of its previous holder waits at a port. If
+nothing else holds it, ``req_ready`` then rises with the fifth rising edge of
+``clk`` after the edge at which the last of those words is taken.
 
 
 Fetch ports

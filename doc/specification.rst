@@ -549,14 +549,24 @@ and no port is asked for more than one fetch per cycle after coalescing.
 Sizes
 -----
 
-======================================  ==============================  =========
+The requirements estimate the tile at 24,000 cells and the top's own logic at
+16,000, so 208,000 cells placed in the block besides its 14 SRAM macros. The
+built design has about twice as many in the tile and six times as many in
+the top, which the README lists as a miss. The figures below are those of
+release-005.
+
+======================================  ==============================  ===============
 item                                    derivation                      value
-======================================  ==============================  =========
-tile cells                              estimate (34,531 synthesized)   24,000
-tile cell area                          24,000 x 0.15 um2               3,600 um2
-tile core at 52 % utilization           3,600 um2 / 0.52                6,900 um2
-tile outline, 3:2                       from the core area              102 x 68 um
-top cells                               estimate (40,636 synthesized)   16,000
+======================================  ==============================  ===============
+tile cells, synthesized                 yosys, logic cells 40,321       47,924
+tile cells, placed                      final database, fillers out     46,764
+tile cell area, placed                  final database                  6,706 um2
+tile outline, 3:2                       40,321 x 0.15 um2 at 52%,       136.08 x 90.72 um
+                                        margin, 8-row bands
+top cells of its own, synthesized       yosys                           79,724  
+top cells of its own, placed            final database, fillers out     @TOPCELLS@
+block cells placed                      8 x tile + top                  @BLOCKCELLS@
+block outline                           tile rows, band and channels    586.27 x 284.85 um
 record FIFO per column                  3 macros side by side           128 x 192 bits
 descriptor table                        2 macros side by side           128 x 128 bits
-======================================  ==============================  =========
+======================================  ==============================  ===============

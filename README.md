@@ -10,18 +10,18 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-**Status.** Both levels are signed off on their layouts of record:
-`signoff run signoff/tau_tile.toml` gives SIGNOFF PASS on tile-019, and
-`signoff run signoff/tau_top.toml` gives SIGNOFF PASS (29 checks) on top-033,
-with an empty pending list; `make checks` passes all 9 steps on them.
-Release 1.0 is not made. `make signoff` ran once from a clean checkout of
-2617f32 in an empty build folder as one command (release-004, 240 minutes):
-the rebuilt tile gave SIGNOFF PASS, also with `--release`, but the rebuilt top
-gave SIGNOFF FAIL on slew alone, 28 pins of one net over the 320 ps limit at
-SS (worst 356.6 ps), so no tag was made. The figures below come from the
-commits that `runs/runs.csv` names for each run: tile-019 from 7d2150d,
-top-031 from 2879844 (its databases up to detailed routing are those of
-top-033), top-033 from 0ce9425, release-004 from 2617f32.
+**Status.** Release 1.0 is not made, and the design as it stands in this
+commit is not signed off at the top. The latest `make signoff` from a clean
+checkout in an empty build folder (release-005, commit 74e4153, 149 minutes)
+gave SIGNOFF PASS for `tau_tile` and stopped the top at its global route
+gate with 8 overflows, so `tau_top` has no final database and SIGNOFF FAIL.
+The route stage now routes again in full when that happens (3828d1d). The
+layouts of tile-019 and top-033 gave SIGNOFF PASS at both levels, but top-033
+is of the RTL before the sequence guard and the slave's reset change, and its
+rebuild in release-004 failed slew. The figures below come from the commits
+that `runs/runs.csv` names for each run: tile-019 from 7d2150d, top-031 from
+2879844, top-033 from 0ce9425, release-004 from 2617f32, release-005 from
+74e4153.
 
 ![Routed block of top-033](runs/top-033-routed.png)
 
@@ -37,13 +37,16 @@ timing and power are estimates.
 | throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | top-033 (`make throughput`) |
 | coverage, lines and branches | 90% | 100% and 100% | top-033 |
 | mutants caught, all / control | 85% / 70% | top 96.7% / 95%, tile 96.7% / 95% | top-033, tile-019 |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks (release-004's rebuild: PASS, 28 with `--release`) | tile-019 |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks (rebuilt: release-004 PASS, 28 with `--release`; release-005 PASS, 27) | tile-019 |
 | tile setup, SS / TT / FF | 0 | +10.5 / +111.8 / +163.9 ps | tile-019 |
 | tile hold, SS / TT / FF | 0 | +11.0 / +9.5 / +2.4 ps | tile-019 |
+| tile cells | about 24,000 (estimate) | 46,764 placed, 47,924 synthesized: **missed** | release-005 |
+| top's own cells | about 16,000 (estimate) | 102,862 placed, 78,673 synthesized (release-005's RTL: 79,724): **missed** | release-004 |
+| block cells placed | about 208,000 and 14 SRAMs | 476,974 (8 x 46,764 + 102,862) and 14 SRAMs: **missed** | release-005, release-004 |
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.6% | tile-019 |
 | tile IR drop, power | 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-019 |
 | tile SLVT share, hold buffers | 35%, 8% | 19.2%, 6.38% | tile-019 |
-| block sign-off | SIGNOFF PASS | PASS, 29 checks (release-004's rebuild: FAIL, 28 slew pins) | top-033 |
+| block sign-off | SIGNOFF PASS | PASS, 29 checks (rebuilt: release-004 FAIL, 28 slew pins; release-005 stopped at the global route gate) | top-033 |
 | block setup, SS / TT / FF | 0 | +11.5 / +149.7 / +217.0 ps (top-031: -12.6 ps / met / met) | top-033 |
 | block hold, SS / TT / FF | 0 | +21.6 / +12.8 / +5.9 ps | top-033 |
 | block slew and capacitance | 320 ps, 23 fF | met | top-033 |
@@ -60,29 +63,29 @@ timing and power are estimates.
 
 `signoff/pending` is empty.
 
-- Release 1.0: the rebuild of release-004 does not sign off the top. One net
-  from the placement's repair (`net49262`, 68 loads on one BUFx6f over about
-  30 x 13 um) ends at 356.6 ps of slew after the ECO buffers six of its loads
-  and routes it again: the new route reaches the far loads through a longer
-  series path (Elmore delay of the wire 17.5 to 26.0 ps). The ECO's swaps do
-  not bring it under 320 ps, and the ECO stage does not stop on a net left
-  over the limit. A fanout bound in the
-  repair before routing and a repair for such a net in the ECO are not in the
-  flow yet (release-004).
-- The top's rebuild does not repeat top-033. Its placement has the same cells
-  in the same places as top-031's but the pins of 118 nets in another order;
-  six repeats of that step gave release-004's result every time, so the cause
-  was not found. The tile's clock tree stage connects the pins of a few nets in
-  another order on each rebuild; tile-018, tile-019 and release-004 signed off
-  with hold at FF of +2.8, +2.4 and +2.5 ps (release-004).
-- `make signoff` starts the top's clock tree only after the tile's sign-off,
-  which costs about 23 minutes; the top needs only the tile's views
-  (release-004).
-- The flat insertion delay keeps 0.6 ps of its 595 ps limit at the slow
-  corner, and the port skew 1.9 ps of its 47.15 ps (top-033).
+- Release 1.0 and the top's sign-off on the current RTL: release-005 stopped
+  at the top's global route gate with 8 overflows left by the incremental
+  routes of the repairs. The stage now routes again in full in that case
+  (3828d1d); that change has not yet given a top that signs off from an
+  empty build folder.
+- The slew fix of the top's ECO stage, which groups every load of a net over
+  the target behind the new buffers, has not run yet. release-004 failed on
+  one net whose ungrouped loads the ECO route gave a longer tree (28 pins up
+  to 356.6 ps).
+- The size is about twice the requirement's estimate in the tile and six
+  times in the top (table above). It is listed as a miss and not reduced.
+- The top's rebuild does not repeat top-033's placement: release-004 had the
+  same cells in the same places as top-031 but the pins of 118 nets in
+  another order, and the cause was not found.
 - The top's ECO routes stop once with DRT-1231 on a pin of the crossbar's lane
   queues in every build and route clean at their second attempt (top-018,
   top-033, release-004).
+- `make top-unit` fails: the unit bench finds `rec_data` unknown after reset
+  while `rec_valid` is 0. `make top-lint` fails on four Verilator warnings in
+  the edge buffer and the transport register. Neither is part of `make test`.
+- Two mutants survive in signoff's draw (29 of 30 and 19 of 20 caught): a
+  constant bit of the feeder's credit compare and a valid bit of the tile's
+  LOD unit held at 1.
 
 ## Tools
 
@@ -101,12 +104,19 @@ with pytest. Only the ASAP7 kit of the flow is used.
 | `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run (240 minutes from an empty folder in release-004) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of tile and block, each read back |
 | `make tile-views`, `make top-gds` | a level to its views or GDS, from the stage whose inputs changed |
-| `make checks`, `make checks-bad` | the own checks beside sign-off, and each on its broken input |
+| `make checks`, `make checks-bad` | the ten own checks beside sign-off, and each on its broken input |
 | `make throughput` | the workload and latency runs on the final netlists of top and tiles |
 | `make help` | every target |
 
 CI runs `.ci/run`, which installs make, rsync, gzip and pytest and then calls
 `make test`.
+
+## Scripts of earlier runs
+
+These stay in `runs/` beside their records and are not part of the flow, the
+build or CI: `tile-011-eco.diff` applies to d12702d, `top-011-congestion.diff`
+to 53e0820 and `top-013-eco.diff` to 7a3a2c2. `release-004-probe.tcl` and
+`release-004-elmore.py` read release-004's databases at 2617f32.
 
 ## Documents
 
