@@ -553,7 +553,8 @@ The requirements estimate the tile at 24,000 cells and the top's own logic at
 16,000, so 208,000 cells placed in the block besides its 14 SRAM macros. The
 built design has about twice as many in the tile and six times as many in
 the top, which the README lists as a miss. The figures below are those of
-release-005.
+release-005, except the top's placed cells, which come from release-004, the
+latest top built to its final database.
 
 ======================================  ==============================  ===============
 item                                    derivation                      value
@@ -564,8 +565,8 @@ tile cell area, placed                  final database                  6,706 um
 tile outline, 3:2                       40,321 x 0.15 um2 at 52%,       136.08 x 90.72 um
                                         margin, 8-row bands
 top cells of its own, synthesized       yosys                           79,724  
-top cells of its own, placed            final database, fillers out     @TOPCELLS@
-block cells placed                      8 x tile + top                  @BLOCKCELLS@
+top cells of its own, placed            final database of release-004   102,862
+block cells placed                      8 x tile + top                  476,974
 block outline                           tile rows, band and channels    586.27 x 284.85 um
 record FIFO per column                  3 macros side by side           128 x 192 bits
 descriptor table                        2 macros side by side           128 x 128 bits
