@@ -564,7 +564,7 @@ tile cells, placed                      final database, fillers out     46,764
 tile cell area, placed                  final database                  6,706 um2
 tile outline, 3:2                       40,321 x 0.15 um2 at 52%,       136.08 x 90.72 um
                                         margin, 8-row bands
-top cells of its own, synthesized       yosys                           79,724  
+top cells of its own, synthesized       yosys                           79,724
 top cells of its own, placed            final database of release-004   102,862
 block cells placed                      8 x tile + top                  476,974
 block outline                           tile rows, band and channels    586.27 x 284.85 um
