@@ -108,3 +108,4 @@ ci-021,2026-12-23,both,ci,0bb06b5,,,,,,,,bash .ci/run on a clean clone with an e
 checks-012,2026-12-24,top,place,e98472e,,,,,,,,"block mode of check_floorplan on build/top/placed.odb from make top-place in an empty build folder, working tree: every item passes (2475 signal pins on their edges and layers, supply pins on M7, 22613 scan flops, 22 macros); the copy with req_valid on the east edge fails on pin edge alone"
 ci-022,2026-12-24,both,ci,74e4153,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, beside the first 16 minutes of release-005: 16 min; 6 passed 0 failed"
 release-005,2026-12-24,both,signoff,74e4153,,,,8,,,,"make signoff from a clean clone in an empty build folder, one command, 149 min: tile SIGNOFF PASS (27 passed), setup +10.7/+113.7/+165.6, hold +11.2/+9.5/+2.5 ps; top stopped at the global route gate with overflow 8 after the incremental routes of the repairs (setup WNS +0.1 ps), so no top sign-off, checks or throughput"
+ci-023,2026-12-24,both,ci,bb5afdf,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-006: 16 min; 6 passed 0 failed"
