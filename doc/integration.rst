@@ -370,7 +370,10 @@ Sign-off status
 
 The latest ``make signoff`` from a clean checkout in an empty build folder
 (release-005) gave SIGNOFF PASS for the tile and no sign-off for the block,
-whose route stopped at its global route gate. The requirements call the
+whose route stopped at its global route gate. A resumed run with the route
+stage changed (release-006) routed the block but was stopped in its ECO stage,
+because one tile's clock pin left its registers 19 ps over the flat insertion
+limit. The requirements call the
 design signed off only when one such run passes at every level, so the block
 is not signed off on its current RTL. The views in ``build/handoff`` come from
 whatever layouts the build folder holds. The figures of the block in these

@@ -10,18 +10,20 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-**Status.** Release 1.0 is not made, and the design as it stands in this
-commit is not signed off at the top. The latest `make signoff` from a clean
-checkout in an empty build folder (release-005, commit 74e4153, 149 minutes)
-gave SIGNOFF PASS for `tau_tile` and stopped the top at its global route
-gate with 8 overflows, so `tau_top` has no final database and SIGNOFF FAIL.
-The route stage now routes again in full when that happens (3828d1d). The
-layouts of tile-019 and top-033 gave SIGNOFF PASS at both levels, but top-033
-is of the RTL before the sequence guard and the slave's reset change, and its
-rebuild in release-004 failed slew. The figures below come from the commits
-that `runs/runs.csv` names for each run: tile-019 from 7d2150d, top-031 from
+**Status.** Release 1.0 is not made, and the top is not signed off on the
+current RTL. The latest `make signoff` from a clean checkout in an empty build
+folder (release-005, commit 74e4153, 149 minutes) gave SIGNOFF PASS for
+`tau_tile` and stopped the top at its global route gate with 8 overflows, so
+`tau_top` had no final database. With the route stage changed to route again
+in full (3828d1d), `make signoff` resumed from release-005's completed stages
+(release-006): the tile gave SIGNOFF PASS again, and the top routed without
+overflow but could not sign off, so the run was stopped in the top's ECO stage
+(below). The layouts of tile-019 and top-033 gave SIGNOFF PASS at
+both levels, but top-033 is of the RTL before the sequence guard and the
+slave's reset change. The figures below come from the commits that
+`runs/runs.csv` names for each run: tile-019 from 7d2150d, top-031 from
 2879844, top-033 from 0ce9425, release-004 from 2617f32, release-005 from
-74e4153.
+74e4153, release-006 from 3828d1d.
 
 ![Routed block of top-033](runs/top-033-routed.png)
 
@@ -37,7 +39,7 @@ timing and power are estimates.
 | throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | top-033 (`make throughput`) |
 | coverage, lines and branches | 90% | 100% and 100% | top-033 |
 | mutants caught, all / control | 85% / 70% | top 96.7% / 95%, tile 96.7% / 95% | top-033, tile-019 |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks (rebuilt: release-004 PASS, 28 with `--release`; release-005 PASS, 27) | tile-019 |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks (rebuilt: release-004 PASS, 28 with `--release`; release-005 and release-006 PASS, 27) | tile-019 |
 | tile setup, SS / TT / FF | 0 | +10.5 / +111.8 / +163.9 ps | tile-019 |
 | tile hold, SS / TT / FF | 0 | +11.0 / +9.5 / +2.4 ps | tile-019 |
 | tile cells | about 24,000 (estimate) | 46,764 placed, 47,924 synthesized: **missed** | release-005 |
@@ -46,7 +48,7 @@ timing and power are estimates.
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.6% | tile-019 |
 | tile IR drop, power | 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-019 |
 | tile SLVT share, hold buffers | 35%, 8% | 19.2%, 6.38% | tile-019 |
-| block sign-off | SIGNOFF PASS | PASS, 29 checks (rebuilt: release-004 FAIL, 28 slew pins; release-005 stopped at the global route gate) | top-033 |
+| block sign-off | SIGNOFF PASS | PASS, 29 checks (rebuilt: release-004 FAIL, 28 slew pins; release-005 stopped at the global route gate; release-006 stopped in the ECO stage, flat insertion 613.9 ps) | top-033 |
 | block setup, SS / TT / FF | 0 | +11.5 / +149.7 / +217.0 ps (top-031: -12.6 ps / met / met) | top-033 |
 | block hold, SS / TT / FF | 0 | +21.6 / +12.8 / +5.9 ps | top-033 |
 | block slew and capacitance | 320 ps, 23 fF | met | top-033 |
@@ -65,13 +67,18 @@ timing and power are estimates.
 
 - Release 1.0 and the top's sign-off on the current RTL: release-005 stopped
   at the top's global route gate with 8 overflows left by the incremental
-  routes of the repairs. The stage now routes again in full in that case
-  (3828d1d); that change has not yet given a top that signs off from an
-  empty build folder.
+  routes of the repairs. In release-006 the full route that now follows left
+  no overflow but gave up the repairs' setup (-33.4 ps at the gate, -99.1 ps on
+  extracted wires after the detailed route), with the worst paths through the
+  crossbar's grant to the fetch edge buffers. Its clock tree puts
+  `u_tile_lower_3`'s clock pin at 383.3 ps, so that tile's registers reach
+  613.9 ps against the flat limit of 595 ps, which the clock ECO cannot
+  lower. The run was stopped there (release-006).
 - The slew fix of the top's ECO stage, which groups every load of a net over
-  the target behind the new buffers, has not run yet. release-004 failed on
-  one net whose ungrouped loads the ECO route gave a longer tree (28 pins up
-  to 356.6 ps).
+  the target behind the new buffers, has not yet run to a final database.
+  release-004 failed on one net whose ungrouped loads the ECO route gave a
+  longer tree (28 pins up to 356.6 ps), and release-006 stopped before the
+  cell ECO.
 - The size is about twice the requirement's estimate in the tile and six
   times in the top (table above). It is listed as a miss and not reduced.
 - The top's rebuild does not repeat top-033's placement: release-004 had the
@@ -83,6 +90,8 @@ timing and power are estimates.
 - `make top-unit` fails: the unit bench finds `rec_data` unknown after reset
   while `rec_valid` is 0. `make top-lint` fails on four Verilator warnings in
   the edge buffer and the transport register. Neither is part of `make test`.
+- The testbench's new sequence-number run repeats the stall-wait loop of
+  `wait_until_stalled` (found by the duplicate check, not yet merged).
 - Two mutants survive in signoff's draw (29 of 30 and 19 of 20 caught): a
   constant bit of the feeder's credit compare and a valid bit of the tile's
   LOD unit held at 1.
