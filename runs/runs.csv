@@ -110,3 +110,4 @@ ci-022,2026-12-24,both,ci,74e4153,,,,,,,,"bash .ci/run on a clean clone with an 
 release-005,2026-12-24,both,signoff,74e4153,,,,8,,,,"make signoff from a clean clone in an empty build folder, one command, 149 min: tile SIGNOFF PASS (27 passed), setup +10.7/+113.7/+165.6, hold +11.2/+9.5/+2.5 ps; top stopped at the global route gate with overflow 8 after the incremental routes of the repairs (setup WNS +0.1 ps), so no top sign-off, checks or throughput"
 ci-023,2026-12-24,both,ci,bb5afdf,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-006: 16 min; 6 passed 0 failed"
 release-006,2026-12-24,both,signoff,3828d1d,-99.1,,-18.7,0,0,,,"make signoff resumed from release-005 stages (tile, top to clock tree), stopped at 05:41 in the top ECO plan: tile SIGNOFF PASS (27; mutants 28/30); top global route full reroute 0 overflow, setup -33.4 ps at gate; detailed route 0 violations; routed -99.1/-18.7 ps setup/hold, after swaps and sizing +11.4/-20.4 ps; 131 slew pins over 320 ps; u_tile_lower_3 clock pin 383.3 ps, its registers to 613.9 ps over the flat 595 ps"
+ci-024,2026-12-24,both,ci,a85c13e,,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 18 min; 6 passed 0 failed"
