@@ -172,8 +172,13 @@ $(TOP_PNR_ROUTE_STAMP): $(TOP_PNR_CTS_STAMP)
 # The tile's ECO scripts serve the top with the top's settings (flow/top/eco.mk): threshold
 # swaps on extracted wires, then a cell ECO (delay cells for hold, buffers on wide nets;
 # flow/top/eco_route_plan.tcl adds the band registers fed from tiles) with its own
-# incremental route, then swaps again on the routed result (mk/eco.mk). The route keeps
-# the reserved M7 tracks blocked as the route stage does (flow/top/eco_route.tcl).
+# incremental route, then swaps again on the routed result (mk/eco.mk). A second round of
+# the same plan, route and swaps follows on that result (its first plan is kept as
+# 5_route_eco_cells_1.tcl): in release-008 the first round's route took nets that it
+# touched in the crowded east of the band on long detours, and sign-off read 4 slew pins
+# over the limit on nets that the plan had left under its target or had just mended.
+# The route keeps the reserved M7 tracks blocked as the route stage does
+# (flow/top/eco_route.tcl).
 TOP_ECO_RUN = $(TOP_ECO_ENV) $(TOP_PNR_ORFS_LATE) run
 
 $(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
@@ -186,6 +191,11 @@ $(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
 	cp $(TOP_PNR_RESULTS)/5_route_eco_cells.tcl $(TOP_PNR_RESULTS)/5_route_clock_cells.tcl
 	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TOP_ECO_SDC_INPUT=5_route_clocked.odb TOP_ECO_SDC_OUTPUT=5_route_eco.sdc,flow/top/eco_sdc.tcl,5_4_eco_sdc_clocked,eco_sdc_2)
 	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,flow/top/eco_route_plan.tcl,5_route_clocked.odb)
+	cp $(TOP_PNR_RESULTS)/5_route_eco_cells.tcl $(TOP_PNR_RESULTS)/5_route_eco_cells_1.tcl
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route.odb,flow/top/eco_route_plan.tcl,5_11_eco_plan,eco_plan_2)
+	$(call eco_route_attempts,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,5_route.odb,5_route_eco_routed_2.odb,eco_route_round_2,5_12_eco_route)
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route_eco_routed_2.odb TILE_ECO_SWAPS=5_route_eco_swaps_3.tcl TILE_ECO_OUTPUT=5_route.odb,flow/tile/eco.tcl,5_13_eco,eco_3)
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route_eco_routed_2.odb TILE_ECO_SWAPS=5_route_eco_swaps_3.tcl TILE_ECO_OUTPUT=5_route.odb,flow/tile/eco_apply.tcl,5_14_eco_apply,eco_apply_3)
 	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TOP_ECO_SDC_INPUT=5_route.odb TOP_ECO_SDC_OUTPUT=5_route.sdc,flow/top/eco_sdc.tcl,5_10_eco_sdc,eco_sdc_3)
 	touch $@
 

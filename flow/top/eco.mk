@@ -31,6 +31,12 @@ TOP_ECO_SLEW_WHOLE_NET = 1
 # A driver weaker than x4 of such a net is sized up when its farthest new buffer
 # lies more than this (um) away (flow/top/eco_route_plan.tcl).
 TOP_ECO_SLEW_DRIVER_REACH = 20
+# A group of such a net farther than this (um) from its driver gets its buffer halfway.
+TOP_ECO_SLEW_REPEAT_REACH = 40
+# Clock leaves: a leaf whose register clock pins read over this slew (ps, slow corner,
+# flow's extraction) gets a stronger driver. Sign-off read 74.8 ps at SS for 61.5 ps at TT
+# on release-008's worst leaf, against the TT limit of 60 ps.
+TOP_ECO_CLOCK_SIZE_SLEW = 62
 
 # Clock pins: no clock buffer is added. The top's tree is balanced across the
 # band and the tiles' registers, and a buffer of its own would move a
@@ -64,6 +70,9 @@ TOP_CLOCK_CEILING     = 589
 # Sinks that stay on a leaf net whose other sinks move came up to 10.5 ps earlier in that
 # build, so those within 12 ps of the target move as well.
 TOP_CLOCK_SPLIT_MARGIN = 12
+# Sinks that move apart from their leaf have this much less allowance (ps): in release-008
+# such groups came up to 24.5 ps later than planned, whole leaves within 4.4 ps.
+TOP_CLOCK_SPLIT_ALLOWANCE_MARGIN = 25
 
 # The ECO's sessions read the mode SDC as eco_sdc.tcl resolved it on extracted wires
 # (5_route_eco.sdc, mk/top.mk).
@@ -73,7 +82,8 @@ TOP_ECO_ENV = TILE_SDC=$(abspath $(TOP_PNR_RESULTS))/5_route_eco.sdc \
 	TILE_ECO_PORT_HOLD_TARGET=$(TOP_ECO_PORT_HOLD_TARGET) \
 	TILE_ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) TILE_ECO_SLEW_LOADS=$(TOP_ECO_SLEW_LOADS) \
 	TILE_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) TILE_ECO_SLEW_WHOLE_NET=$(TOP_ECO_SLEW_WHOLE_NET) \
-	TOP_ECO_SLEW_DRIVER_REACH=$(TOP_ECO_SLEW_DRIVER_REACH) \
+	TOP_ECO_SLEW_DRIVER_REACH=$(TOP_ECO_SLEW_DRIVER_REACH) TOP_ECO_SLEW_REPEAT_REACH=$(TOP_ECO_SLEW_REPEAT_REACH) \
+	TOP_ECO_CLOCK_SIZE_SLEW=$(TOP_ECO_CLOCK_SIZE_SLEW) \
 	TILE_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TILE_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
 	TOP_ECO_TILE_HOLD_TARGET=$(TOP_ECO_TILE_HOLD_TARGET) \
 	TOP_CLOCK_SKEW_TARGET=$(TOP_CLOCK_SKEW_TARGET) TOP_CLOCK_PORT_WINDOW=$(TOP_CLOCK_PORT_WINDOW) \
@@ -83,4 +93,5 @@ TOP_ECO_ENV = TILE_SDC=$(abspath $(TOP_PNR_RESULTS))/5_route_eco.sdc \
 	TOP_CLOCK_NEXT_STAGE=$(TOP_CLOCK_NEXT_STAGE) TOP_CLOCK_MAX_STAGES=$(TOP_CLOCK_MAX_STAGES) \
 	TOP_CLOCK_MIN_WISH=$(TOP_CLOCK_MIN_WISH) TOP_CLOCK_CEILING=$(TOP_CLOCK_CEILING) \
 	TOP_CLOCK_SPLIT_MARGIN=$(TOP_CLOCK_SPLIT_MARGIN) \
+	TOP_CLOCK_SPLIT_ALLOWANCE_MARGIN=$(TOP_CLOCK_SPLIT_ALLOWANCE_MARGIN) \
 	TOP_TILE_ECO_ROUTE=$(abspath flow/tile/eco_route.tcl) TOP_TILE_ECO_PLAN=$(abspath flow/tile/eco_route_plan.tcl)

@@ -349,6 +349,11 @@ foreach pin $band {
 # their own. The sinks left on such a leaf then see a lighter net: in a first build of this
 # ECO they came up to 10.5 ps earlier, so every sink within
 # TOP_CLOCK_SPLIT_MARGIN of the target moves with them.
+# Sinks that move apart came out later than counted here where their stage
+# sits in the crowded east of the band: in release-008 those groups reached up
+# to 24.5 ps past the plan (crossbar.queue[3] offer_word registers at 610.3 ps
+# against 585.8 ps planned), while whole leaves came within 4.4 ps. Their
+# allowance is TOP_CLOCK_SPLIT_ALLOWANCE_MARGIN smaller.
 proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -366,6 +371,7 @@ set leaf_groups {}
 set groups [dict create]
 set unmoved {}
 set split_margin $::env(TOP_CLOCK_SPLIT_MARGIN)
+set split_allowance_margin $::env(TOP_CLOCK_SPLIT_ALLOWANCE_MARGIN)
 foreach net_name [lsort [dict keys $leaves]] {
     set sinks [lsort [dict get $leaves $net_name]]
     set wish 0.0
@@ -395,6 +401,7 @@ foreach net_name [lsort [dict keys $leaves]] {
         if {$sink_wish < $::env(TOP_CLOCK_MIN_WISH)} {
             continue
         }
+        set sink_allow [expr {$sink_allow - $split_allowance_margin}]
         set sink_stages [stage_count $sink_wish $sink_allow]
         if {$sink_stages == 0} {
             if {$place_wish >= $::env(TOP_CLOCK_MIN_WISH)} {

@@ -80,7 +80,9 @@ proc drive_variant {master} {
     return "NULL"
 }
 set reach [expr {$::env(TOP_ECO_SLEW_DRIVER_REACH) * [$block getDbUnitsPerMicron]}]
+set repeat_reach [expr {$::env(TOP_ECO_SLEW_REPEAT_REACH) * [$block getDbUnitsPerMicron]}]
 set strengthened 0
+set repeats {}
 foreach net_name [lsort [dict keys $slew_loads]] {
     set net [$block findNet $net_name]
     set driver "NULL"
@@ -112,7 +114,27 @@ foreach net_name [lsort [dict keys $slew_loads]] {
         }
         set x [expr {$x / $loads}]
         set y [expr {$y / $loads}]
-        set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+        # A group beyond TOP_ECO_SLEW_REPEAT_REACH gets its buffer halfway
+        # between the driver and the group's centre. In release-008 an INVx4 on
+        # such a net still gave 422.6 ps at sign-off: its one buffer sat at the
+        # group 67.6 um away, and the ECO route took 199 um of wire to reach it.
+        if {$distance > $repeat_reach} {
+            set mid_x [expr {($x + $driver_x) / 2}]
+            set mid_y [expr {($y + $driver_y) / 2}]
+            $buffer setLocation $mid_x $mid_y
+            set first_load [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+            foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    set first_load $load
+                    break
+                }
+            }
+            lappend repeats [list "[[$first_load getInst] getName]/[[$first_load getMTerm] getName]" $mid_x $mid_y]
+            utl::info FLW 996 [format "%s: buffer %s %.1f um from the driver, placed halfway." $net_name \
+                [$buffer getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+        }
     }
     set cell [$driver getInst]
     set stronger [drive_variant [$cell getMaster]]
@@ -125,6 +147,53 @@ foreach net_name [lsort [dict keys $slew_loads]] {
     }
 }
 utl::info FLW 995 "$strengthened drivers of grouped nets sized up."
+
+# Clock leaves over the slew target
+# Release-008 failed sign-off's clock slew at TT on three crossbar registers of
+# clknet_leaf_351_clock_column_3_net_regs (61.5 ps against 60): its BUFx8
+# gave its 20 sinks 74.8 ps at the slow corner under the crowded east of the
+# band. The driver of a leaf whose register clock pins read over
+# TOP_ECO_CLOCK_SIZE_SLEW here is sized up one step of CLOCK_SIZES; the
+# stronger buffer brings those sinks a few ps earlier.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_sized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver "NULL"
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver eq "NULL" || $worst <= $::env(TOP_ECO_CLOCK_SIZE_SLEW)} {
+        continue
+    }
+    set cell [$driver getInst]
+    set step [lsearch -exact $clock_sizes [[$cell getMaster] getName]]
+    if {$step < 0 || $step == [llength $clock_sizes] - 1} {
+        utl::info FLW 997 [format "%s: clock slew %.1f ps, driver %s (%s) not sized." [$net getName] $worst \
+            [$cell getName] [[$cell getMaster] getName]]
+        continue
+    }
+    set stronger [lindex $clock_sizes [expr {$step + 1}]]
+    utl::info FLW 998 [format "%s: clock slew %.1f ps, driver %s sized from %s to %s." [$net getName] $worst \
+        [$cell getName] [[$cell getMaster] getName] $stronger]
+    $cell swapMaster [[ord::get_db] findMaster $stronger]
+    incr clock_sized
+}
+utl::info FLW 999 "$clock_sized clock drivers sized up."
 
 repair_timing -setup -sequence sizeup -setup_margin $setup_floor -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
@@ -151,6 +220,21 @@ puts $plan {proc eco_resize {inst_name master} {
     lappend ::new_cells $inst
     utl::info FLW 993 "$inst_name sized from $old to $master."
 }}
+puts $plan {# A wide net's buffer moved to the given point: the cell that now drives the load pin.
+proc eco_place_driver {load_pin x y} {
+    set iterm [sta::sta_to_db_pin [get_pins $load_pin]]
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            [$driver getInst] setLocation $x $y
+            utl::info FLW 989 "[[$driver getInst] getName] placed at ($x, $y)."
+            return
+        }
+    }
+    utl::error FLW 988 "ECO place: no driver of $load_pin."
+}}
+foreach entry $repeats {
+    puts $plan [list eco_place_driver {*}$entry]
+}
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
