@@ -4,6 +4,7 @@ BAND_BUILD       := $(BUILD)/band
 BAND_TOP_RESULTS := $(BUILD)/top/results/asap7/tau_top/base
 BAND_ROUTED_ODB  ?= $(BAND_TOP_RESULTS)/5_1_grt.odb
 BAND_PLACED_ODB  ?= $(BAND_TOP_RESULTS)/3_place.odb
+BAND_FINAL_ODB   ?= $(BAND_TOP_RESULTS)/6_final.odb
 
 .PHONY: top-band-cuts top-gate-check
 
@@ -12,8 +13,10 @@ top-band-cuts: ## demand against free tracks and router capacity across vertical
 	BAND_ODB=$(BAND_ROUTED_ODB) BAND_CSV=$(BAND_BUILD)/band_cuts.csv \
 		openroad -no_splash -no_init -exit -threads 1 scripts/band_cuts.tcl
 
-top-gate-check: ## register span and enable sources of every clock gate in the placed top
-	GATES_ODB=$(BAND_PLACED_ODB) openroad -no_splash -no_init -exit -threads 1 scripts/check_gates.tcl
+# The gate check reads the final top, because clock gates whose registers the placer spread
+# are split only before the tree is built (flow/top/gate_split.tcl).
+top-gate-check: ## register span and enable sources of every clock gate in the final top
+	GATES_ODB=$(BAND_FINAL_ODB) openroad -no_splash -no_init -exit -threads 1 scripts/check_gates.tcl
 
 .PHONY: top-band-picture
 top-band-picture: ## PNG of the placed band's east half, registers coloured by owner, in build/band

@@ -120,7 +120,7 @@ checks-bad: ## every own check must fail on a broken copy of its input
 	grep '^band_cuts: FAIL worst cut' $(CHECKS_BAD)/band_cuts.log
 	test -s $(CHECKS_BAD)/band_cuts.csv
 
-	PORT_ENABLE_FROM=$(BAND_PLACED_ODB) PORT_ENABLE_TO=$(CHECKS_BAD)/top_port_enable.odb \
+	PORT_ENABLE_FROM=$(BAND_FINAL_ODB) PORT_ENABLE_TO=$(CHECKS_BAD)/top_port_enable.odb \
 		openroad -no_splash -no_init -exit -threads 1 tests/checks/port_enable.tcl > $(CHECKS_BAD)/port_enable.log 2>&1
 	if GATES_ODB=$(CHECKS_BAD)/top_port_enable.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_gates.tcl \
 		> $(CHECKS_BAD)/gates.log 2>&1; then \

@@ -39,8 +39,8 @@ TOP_PNR_FLOORPLAN_INPUTS := flow/top/outline.tcl flow/top/tracks.tcl flow/top/pi
 	flow/top/place.mk
 TOP_PNR_PLACE_INPUTS := flow/top/scan_stitch.tcl flow/top/scan_enable.tcl flow/top/long_wires.tcl \
 	flow/top/place_report.tcl
-TOP_PNR_CTS_INPUTS   := flow/top/backend.mk flow/top/clock_prepare.tcl flow/top/clock_repair.tcl \
-	constraints/tau_top_func.sdc
+TOP_PNR_CTS_INPUTS   := flow/top/backend.mk flow/top/clock_prepare.tcl flow/top/gate_split.tcl \
+	flow/top/clock_repair.tcl constraints/tau_top_func.sdc
 TOP_PNR_ROUTE_INPUTS := flow/top/global_route.tcl flow/top/route_prepare.tcl flow/top/route_reserve.tcl flow/top/route_release.tcl \
 	flow/top/final_report.tcl
 TOP_PNR_ECO_INPUTS   := flow/tile/eco.tcl flow/tile/eco_apply.tcl flow/tile/eco_route_plan.tcl \

@@ -15,7 +15,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_TIMING)/tau_tile
 export TOP_TILE_LIBERTY = $(TILE_TIMING)/tau_tile_slow.lib
 
 # Clock tree
-# clock_prepare.tcl builds the trunk and the four column branches and hands the tree builder
+# clock_prepare.tcl splits the clock gates whose registers lie too far apart
+# (gate_split.tcl), builds the trunk and the four column branches and hands the tree builder
 # the branch, gated and hclk nets by name. Timing repair moves into POST_CTS_TCL, after the
 # SDC is read again with the tree built. The tree gets no non-default rule, because repair
 # after it stopped on ODB-0445 with one.
@@ -29,6 +30,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -ba
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TOP_SETUP_REPAIR_MOVES = 60
+
+# A gate gets clones until each of its register groups spans at most this many um. The
+# margin under the specification's 50 um is for registers that repair and legalization
+# still move after the split.
+export TOP_GATE_SPAN = 40
 
 # Global routing
 # flow/top/global_route.tcl replaces the stock step and repairs slew, capacitance, long wires,

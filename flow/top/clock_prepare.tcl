@@ -1,9 +1,14 @@
-# Before the clock tree of tau_top: trunk, column branches and the nets for the tree builder
+# Before the clock tree of tau_top: gate split, trunk, column branches, nets for the tree builder
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Clock gate split
+# The split must come before the sinks move to their columns and the gated nets are
+# named below, so that every clone is handled as the other gates are.
+source [file join [file dirname [info script]] gate_split.tcl]
 
 # Clock wire estimate
 # The platform's clock wire estimate is 51 ohm/um, while the tree is routed on M4 and above
