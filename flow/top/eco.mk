@@ -48,8 +48,12 @@ TOP_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 # Targets at the slow corner on the flow's extracted wires. Sign-off's clock arrivals on
 # top-031 were 0.9575 times the flow's less 12.6 ps (fit over its 22,293 register sinks,
 # residual within 1.8 ps), so its 47.15 ps port window is 49.2 ps here; 43 leaves 6 ps.
-# The skew target leaves 12 ps of the flat check's 100 ps.
-TOP_CLOCK_SKEW_TARGET = 88
+# The skew target is set by the fast corner. In release-009 the flat check read 87.9 ps
+# of skew slow but 100.5 ps fast, from the band's earliest registers (499.3 ps slow,
+# 315.6 ps fast) to u_tile_lower_3's latest (581.7 ps slow, 416.0 ps fast): band
+# arrivals scale by 0.63 to the fast corner and the tiles' by 0.72. For 96 ps fast the
+# band's earliest must reach about 507 ps slow, 82 ps under the ceiling.
+TOP_CLOCK_SKEW_TARGET = 82
 TOP_CLOCK_PORT_WINDOW = 43
 TOP_CLOCK_SETUP_FLOOR = $(TOP_ECO_SETUP_FLOOR)
 TOP_CLOCK_HOLD_TARGET = $(TOP_ECO_HOLD_TARGET)
