@@ -552,9 +552,9 @@ Sizes
 The requirements estimate the tile at 24,000 cells and the top's own logic at
 16,000, so 208,000 cells placed in the block besides its 14 SRAM macros. The
 built design has about twice as many in the tile and six times as many in
-the top, which the README lists as a miss. The figures below are those of
-release-005, except the top's placed cells, which come from release-004, the
-latest top built to its final database.
+the top, 2.3 times the estimate over the block, which the README lists as a
+miss. The figures below are sign-off's for release-009, whose tile is
+release-005's.
 
 ======================================  ==============================  ===============
 item                                    derivation                      value
@@ -564,9 +564,9 @@ tile cells, placed                      final database, fillers out     46,764
 tile cell area, placed                  final database                  6,706 um2
 tile outline, 3:2                       40,321 x 0.15 um2 at 52%,       136.08 x 90.72 um
                                         margin, 8-row bands
-top cells of its own, synthesized       yosys                           79,724
-top cells of its own, placed            final database of release-004   102,862
-block cells placed                      8 x tile + top                  476,974
+top cells of its own, synthesized       yosys                           79,702
+top cells of its own, placed            final database, fillers out     103,982
+block cells placed                      8 x tile + top                  478,094
 block outline                           tile rows, band and channels    586.27 x 284.85 um
 record FIFO per column                  3 macros side by side           128 x 192 bits
 descriptor table                        2 macros side by side           128 x 128 bits

@@ -114,3 +114,4 @@ ci-024,2026-12-24,both,ci,a85c13e,,,,,,,,"bash .ci/run on a clean clone with an 
 release-007,2026-12-24,both,signoff,8fa354a,9.9,0.0,-0.3,0,0,16850.5,104172,"make signoff resumed from release-006 stages (tile, top to detailed route), 06:41-08:53: tile SIGNOFF PASS (27; mutants 28/30); clock plan took 2 balance stages out of u_tile_lower_3 feed (pin 383.3 to 350.5 ps); top final database, SIGNOFF FAIL (27 passed): 18 slew pins at SS (worst 490.3 ps), hold -0.3 ps at FF; setup +9.9/+138.1/+210.4, hold +23.8/+13.5/-0.3 ps; own checks: flat insertion 630.7 ps (crossbar registers under a rerouted clock net), skew 131.3/100.6 ps, hold fast -0.3 ps, one clock gate span 55.1 um fail, the rest pass; checks-bad passed; throughput 100/100/26"
 ci-025,2026-12-24,both,ci,fd64fe5,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-008: 24 min; 6 passed 0 failed"
 release-008,2026-12-24,both,signoff,fd64fe5,9.2,0.0,7.7,0,,,104013,"make signoff resumed from release-007 stages (top from its ECO stage): tile SIGNOFF PASS (27); top SIGNOFF FAIL (27 passed): 4 slew pins at SS (worst 422.6 ps), 3 clock pins at TT over 60 ps (61.5 ps); setup +9.2/+138.2/+211.5, hold +23.3/+13.1/+7.7 ps; own checks: flat insertion 610.4 ps, skew 111.1/100.2 ps, one clock gate span 55.1 um fail; throughput and checks-bad passed"
+release-009,2026-12-24,both,signoff,92fca37,9.9,0.0,7.5,0,0,16838.0,103982,"make signoff resumed from release-008 stages (top from its ECO stage), 15:23-18:49: tile SIGNOFF PASS (27); top SIGNOFF PASS (29): setup +9.9/+137.7/+212.2, hold +23.4/+13.0/+7.5 ps, clock slew 49.2 ps at TT, port skew 41.4 ps; own checks: flat insertion 587.2 ps, skew 87.9 ps slow but 100.5 ps fast (fail), clock gate span 55.1 um (fail); throughput 100/100/26 and checks-bad passed"

@@ -10,20 +10,19 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-**Status.** Release 1.0 is not made, and the top is not signed off on the
-current RTL. The latest `make signoff` from a clean checkout in an empty build
-folder (release-005, commit 74e4153) gave SIGNOFF PASS for `tau_tile` and
-stopped the top at its global route gate. Runs resumed from its completed
-stages, each after a change to the top's later stages, reached the top's
-final database: release-007 (8fa354a) and release-008 (fd64fe5), where the
-top's sign-off fails on 4 slew pins and 3 clock pins at TT (61.5 ps against
-60 ps), and the own flat clock check reads 610.4 ps against 595 ps
-(runs/release-008.rst). The layouts of tile-019 and top-033 gave SIGNOFF PASS
-at both levels, but top-033 is of the RTL before the sequence guard and the
-slave's reset change. The figures below come from the commits that
-`runs/runs.csv` names for each run.
+**Status.** Release 1.0 is not made. On the current RTL both levels give
+SIGNOFF PASS in release-009 (commit 92fca37, `tau_tile` 27 checks, `tau_top`
+29), a `make signoff` resumed from release-008's stages that redid the top's
+ECO stage and everything after it. Two own checks still fail there: the flat
+clock skew at the fast corner (100.5 ps against 100 ps) and the register span
+of one clock gate (55.1 um against 50 um). Both are mended in later commits
+that have not yet run to a final database, c5ca5ae (clock ECO skew target)
+and d9a4be8 (clock gate split before the tree), and `signoff/pending` lists
+them. The latest `make signoff` from an empty build folder that finished,
+release-005 (74e4153), stopped the top at its global route gate. The figures
+below come from the commits that `runs/runs.csv` names for each run.
 
-![Routed block of top-033](runs/top-033-routed.png)
+![Routed block of release-009](runs/release-009-routed.png)
 
 ## Targets and results
 
@@ -32,67 +31,71 @@ timing and power are estimates.
 
 | item | specification | measured | run |
 |---|---|---|---|
-| request and record rate, workload | at least 100% each | 100%, 100% | top-033 (sign-off bench) |
-| request to first fetch, worst tile | at most 28 cycles | 26 | top-033 (sign-off bench) |
-| throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | top-033 (`make throughput`) |
-| coverage, lines and branches | 90% | 100% and 100% | top-033 |
-| mutants caught, all / control | 85% / 70% | top 96.7% / 95%, tile 96.7% / 95% | top-033, tile-019 |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks (rebuilt: release-004 PASS, 28 with `--release`; release-005 and release-006 PASS, 27) | tile-019 |
-| tile setup, SS / TT / FF | 0 | +10.5 / +111.8 / +163.9 ps | tile-019 |
-| tile hold, SS / TT / FF | 0 | +11.0 / +9.5 / +2.4 ps | tile-019 |
+| request and record rate, workload | at least 100% each | 100%, 100% | release-009 (sign-off bench) |
+| request to first fetch, worst tile | at most 28 cycles | 26 | release-009 (sign-off bench) |
+| throughput on the final netlists | 100%, 100%, 28 cycles | 100%, 100%, 26 | release-009 (`make throughput`) |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | release-009 |
+| mutants caught, all / control | 85% / 70% | top 100% / 95%, tile 93.3% / 95% | release-009 |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks | release-009 (tile of release-005) |
+| tile setup, SS / TT / FF | 0 | +10.7 / +113.7 / +165.6 ps | release-009 |
+| tile hold, SS / TT / FF | 0 | +11.2 / +9.5 / +2.5 ps | release-009 |
 | tile cells | about 24,000 (estimate) | 46,764 placed, 47,924 synthesized: **missed** | release-005 |
-| top's own cells | about 16,000 (estimate) | 104,013 placed, 79,702 synthesized: **missed** | release-008 |
-| block cells placed | about 208,000 and 14 SRAMs | 478,125 (8 x 46,764 + 104,013) and 14 SRAMs: **missed** | release-008 |
+| top's own cells | about 16,000 (estimate) | 103,982 placed, 79,702 synthesized: **missed** | release-009 |
+| block cells placed | about 208,000 and 14 SRAMs | 478,094 (8 x 46,764 + 103,982) and 14 SRAMs: **missed** | release-009 |
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.6% | tile-019 |
 | tile IR drop, power | 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-019 |
 | tile SLVT share, hold buffers | 35%, 8% | 19.2%, 6.38% | tile-019 |
-| block sign-off | SIGNOFF PASS | PASS, 29 checks (rebuilt: release-004 FAIL, 28 slew pins; release-005 stopped at the global route gate; release-006 stopped in the ECO stage, flat insertion 613.9 ps) | top-033 |
-| block setup, SS / TT / FF | 0 | +11.5 / +149.7 / +217.0 ps (top-031: -12.6 ps / met / met) | top-033 |
-| block hold, SS / TT / FF | 0 | +21.6 / +12.8 / +5.9 ps | top-033 |
-| block slew and capacitance | 320 ps, 23 fF | met | top-033 |
-| block clock slew at TT, port skew at SS | 60 ps, 47.2 ps | 50.1 ps, 45.2 ps (top-031: 50.0 ps, 51.1 ps) | top-033 |
-| block routing markers, DRC, LVS | clean | 0, clean (343 windows), pass | top-033 |
-| block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.6% | top-033 |
-| block IR drop, power | 1.5%, measured | 0.98% VDD, 1.08% VSS; 281.2 mW with the eight tiles' own runs | top-033 |
+| block sign-off | SIGNOFF PASS | PASS, 29 checks (release-008 FAIL, 4 slew pins and 3 clock pins) | release-009 |
+| block setup, SS / TT / FF | 0 | +9.9 / +137.7 / +212.2 ps | release-009 |
+| block hold, SS / TT / FF | 0 | +23.4 / +13.0 / +7.5 ps | release-009 |
+| block slew and capacitance | 320 ps, 23 fF | 279.8 ps, 16.6 fF | release-009 |
+| block clock slew at TT, port skew at SS | 60 ps, 47.2 ps | 49.2 ps, 41.4 ps | release-009 |
+| block routing markers, DRC, LVS | clean | 0, clean, pass | release-009 |
+| block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.7% | release-009 |
+| block IR drop, power | 1.5%, measured | 1.19% VDD, 0.78% VSS; 281.4 mW with the eight tiles' own runs | release-009 |
 | global route overflow, setup before detail route | 0, within 5% | 0, +0.8 ps | top-031 |
 | `make signoff` from an empty build folder | within about 6 hours | 240 minutes | release-004 |
-| flat clock over all registers, slow / fast | 595 ps, skew 100 ps | 594.4 / 408.8 ps, skew 95.8 / 90.1 ps (top-031: skew 134.5 ps) | top-033 (`make checks`) |
-| flat setup / hold, slow and fast | 0 | +11.5 / +13.2 ps slow, +206.8 / +5.9 ps fast | top-033 (`make checks`) |
+| flat clock over all registers, slow / fast | 595 ps, skew 100 ps | 587.2 / 416.0 ps, skew 87.9 / 100.5 ps: **fast skew missed** | release-009 (`make checks`) |
+| flat setup / hold, slow and fast | 0 | +11.9 / +13.6 ps slow, +205.4 / +7.3 ps fast | release-009 (`make checks`) |
+| clock gate register span, enable reach | about 50 um, 100 um | 55.1 um in `record_column[3].fifo.held_gate`: **missed**; enables within 63.7 um | release-009 (`make checks`) |
 
 ## Open items
 
-`signoff/pending` is empty.
+`signoff/pending` lists the two own checks that fail in release-009.
 
-- Release 1.0 and the top's sign-off on the current RTL: release-005 stopped
-  at the top's global route gate with 8 overflows left by the incremental
-  routes of the repairs. In release-006 the full route that now follows left
-  no overflow but gave up the repairs' setup (-33.4 ps at the gate, -99.1 ps on
-  extracted wires after the detailed route), with the worst paths through the
-  crossbar's grant to the fetch edge buffers. Its clock tree puts
-  `u_tile_lower_3`'s clock pin at 383.3 ps, so that tile's registers reach
-  613.9 ps against the flat limit of 595 ps, which the clock ECO cannot
-  lower. The run was stopped there (release-006).
-- The slew fix of the top's ECO stage, which groups every load of a net over
-  the target behind the new buffers, has not yet run to a final database.
-  release-004 failed on one net whose ungrouped loads the ECO route gave a
-  longer tree (28 pins up to 356.6 ps), and release-006 stopped before the
-  cell ECO.
+- Release 1.0 needs one `make signoff` from an empty build folder with SIGNOFF
+  PASS at both levels and every own check passing. release-010, such a run on
+  d9a4be8, had not finished when these notes were written.
+- The flat clock skew at the fast corner read 100.5 ps in release-009, against
+  87.9 ps slow, because band arrivals scale by 0.63 to the fast corner and
+  the tiles' by 0.72. The clock ECO's skew target drops from 88 to 82 ps at
+  the slow corner in c5ca5ae, which no run has used yet.
+- `record_column[3].fifo.held_gate` serves registers over 55.1 um, as placed.
+  Gates wider than 40 um are split before the tree from d9a4be8. On a copy of
+  release-008's placed top, the split made four clones and every gate passed
+  the check; the clones have not yet been through routing and sign-off.
 - The size is about twice the requirement's estimate in the tile and six
   times in the top (table above). It is listed as a miss and not reduced.
 - The top's rebuild does not repeat top-033's placement: release-004 had the
   same cells in the same places as top-031 but the pins of 118 nets in
   another order, and the cause was not found.
-- The top's ECO routes stop once with DRT-1231 on a pin of the crossbar's lane
-  queues in every build and route clean at their second attempt (top-018,
-  top-033, release-004).
+- Every ECO route of the top stops once with DRT-1231 on a pin next to a new
+  cell and routes clean at its second attempt (release-009: both rounds).
+- The threshold-swap sessions of the top's ECO report worst setup slacks of
+  -699 to -1215 ps after their swaps, while the next session on the applied
+  swaps reads normal figures. The cause was not traced.
 - `make top-unit` fails: the unit bench finds `rec_data` unknown after reset
   while `rec_valid` is 0. `make top-lint` fails on four Verilator warnings in
   the edge buffer and the transport register. Neither is part of `make test`.
-- The testbench's new sequence-number run repeats the stall-wait loop of
+- The testbench's sequence-number run repeats the stall-wait loop of
   `wait_until_stalled` (found by the duplicate check, not yet merged).
-- Two mutants survive in signoff's draw (29 of 30 and 19 of 20 caught): a
-  constant bit of the feeder's credit compare and a valid bit of the tile's
-  LOD unit held at 1.
+- Four mutants survive signoff's draws in release-009 (top 30 of 30 and 19
+  of 20 caught, tile 28 of 30 and 19 of 20): the LOD unit's `scaled_valid`,
+  a coordinate delay stage's valid, the clock gate of receiver entry 5 and a
+  constant bit of the level offset's distance compare. They were argued
+  equivalent in legal use by simulation, not proved.
+- `flow/top/gate_split.tcl` keeps its own copy of the gate check's test for a
+  register, so that the check does not share code with the flow it checks.
 
 ## Tools
 
