@@ -115,3 +115,4 @@ release-007,2026-12-24,both,signoff,8fa354a,9.9,0.0,-0.3,0,0,16850.5,104172,"mak
 ci-025,2026-12-24,both,ci,fd64fe5,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-008: 24 min; 6 passed 0 failed"
 release-008,2026-12-24,both,signoff,fd64fe5,9.2,0.0,7.7,0,,,104013,"make signoff resumed from release-007 stages (top from its ECO stage): tile SIGNOFF PASS (27); top SIGNOFF FAIL (27 passed): 4 slew pins at SS (worst 422.6 ps), 3 clock pins at TT over 60 ps (61.5 ps); setup +9.2/+138.2/+211.5, hold +23.3/+13.1/+7.7 ps; own checks: flat insertion 610.4 ps, skew 111.1/100.2 ps, one clock gate span 55.1 um fail; throughput and checks-bad passed"
 release-009,2026-12-24,both,signoff,92fca37,9.9,0.0,7.5,0,0,16838.0,103982,"make signoff resumed from release-008 stages (top from its ECO stage), 15:23-18:49: tile SIGNOFF PASS (27); top SIGNOFF PASS (29): setup +9.9/+137.7/+212.2, hold +23.4/+13.0/+7.5 ps, clock slew 49.2 ps at TT, port skew 41.4 ps; own checks: flat insertion 587.2 ps, skew 87.9 ps slow but 100.5 ps fast (fail), clock gate span 55.1 um (fail); throughput 100/100/26 and checks-bad passed"
+ci-026,2026-12-24,both,ci,f405b20,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-010: 19 min; 6 passed 0 failed"
