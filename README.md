@@ -10,17 +10,18 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 (`tau_tile`) above a band of top-level logic (`tau_top`) with 14 two-port
 128x64 SRAM macros.
 
-**Status.** Release 1.0 is not made. On the current RTL both levels give
+**Status.** Release 1.0 is not made. On the current RTL both levels gave
 SIGNOFF PASS in release-009 (commit 92fca37, `tau_tile` 27 checks, `tau_top`
 29), a `make signoff` resumed from release-008's stages that redid the top's
-ECO stage and everything after it. Two own checks still fail there: the flat
-clock skew at the fast corner (100.5 ps against 100 ps) and the register span
-of one clock gate (55.1 um against 50 um). Both are mended in later commits
-that have not yet run to a final database, c5ca5ae (clock ECO skew target)
-and d9a4be8 (clock gate split before the tree), and `signoff/pending` lists
-them. The latest `make signoff` from an empty build folder that finished,
-release-005 (74e4153), stopped the top at its global route gate. The figures
-below come from the commits that `runs/runs.csv` names for each run.
+ECO stage and everything after it; two own checks failed there, the flat
+clock skew at the fast corner (100.5 ps against 100 ps) and the span of one
+clock gate (55.1 um against 50 um). The next commit's `make signoff` from an
+empty build folder, release-010 (d9a4be8, 346 minutes), passed both, the span
+by the clock gate split, and the top's sign-off failed only on setup, -0.31 ps
+at SS on one endpoint, with the flat check's latest arrival at 595.1 ps
+against 595 ps. `signoff/pending` lists these. The skew target of c5ca5ae
+has not yet run. The figures below come from the commits that
+`runs/runs.csv` names for each run.
 
 ![Routed block of release-009](runs/release-009-routed.png)
 
@@ -54,26 +55,23 @@ timing and power are estimates.
 | block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.7% | release-009 |
 | block IR drop, power | 1.5%, measured | 1.19% VDD, 0.78% VSS; 281.4 mW with the eight tiles' own runs | release-009 |
 | global route overflow, setup before detail route | 0, within 5% | 0, +0.8 ps | top-031 |
-| `make signoff` from an empty build folder | within about 6 hours | 240 minutes | release-004 |
+| `make signoff` from an empty build folder | within about 6 hours | 346 minutes, beside another run for 198 of them | release-010 |
 | flat clock over all registers, slow / fast | 595 ps, skew 100 ps | 587.2 / 416.0 ps, skew 87.9 / 100.5 ps: **fast skew missed** | release-009 (`make checks`) |
 | flat setup / hold, slow and fast | 0 | +11.9 / +13.6 ps slow, +205.4 / +7.3 ps fast | release-009 (`make checks`) |
-| clock gate register span, enable reach | about 50 um, 100 um | 55.1 um in `record_column[3].fifo.held_gate`: **missed**; enables within 63.7 um | release-009 (`make checks`) |
+| clock gate register span, enable reach | about 50 um, 100 um | 30.6 um after the split (release-009: 55.1 um); enables within 63.7 um in release-009 | release-010 (`make checks`) |
 
 ## Open items
 
-`signoff/pending` lists the two own checks that fail in release-009.
+`signoff/pending` lists the misses of release-010.
 
 - Release 1.0 needs one `make signoff` from an empty build folder with SIGNOFF
-  PASS at both levels and every own check passing. release-010, such a run on
-  d9a4be8, had not finished when these notes were written.
-- The flat clock skew at the fast corner read 100.5 ps in release-009, against
-  87.9 ps slow, because band arrivals scale by 0.63 to the fast corner and
-  the tiles' by 0.72. The clock ECO's skew target drops from 88 to 82 ps at
-  the slow corner in c5ca5ae, which no run has used yet.
-- `record_column[3].fifo.held_gate` serves registers over 55.1 um, as placed.
-  Gates wider than 40 um are split before the tree from d9a4be8. On a copy of
-  release-008's placed top, the split made four clones and every gate passed
-  the check; the clones have not yet been through routing and sign-off.
+  PASS at both levels and every own check passing. release-010 missed setup
+  by 0.31 ps at SS on `fetch_edge[7].buffer.data[7]` and the flat latest
+  arrival by 0.1 ps, at column 3's crossbar and feeder registers; those
+  paths were not traced.
+- The flat clock skew at the fast corner read 100.5 ps in release-009 and
+  76.4 ps in release-010. The skew target of c5ca5ae (82 ps at the slow
+  corner, from release-009) has not yet run.
 - The size is about twice the requirement's estimate in the tile and six
   times in the top (table above). It is listed as a miss and not reduced.
 - The top's rebuild does not repeat top-033's placement: release-004 had the
@@ -111,7 +109,7 @@ with pytest. Only the ASAP7 kit of the flow is used.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model tests, lock, signoff's function checks of both levels and the top's mutants, the four-state run, the tile to placement with early sign-off, and the top's synthesis with early sign-off |
-| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run (240 minutes from an empty folder in release-004) |
+| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run (346 minutes from an empty folder in release-010) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of tile and block, each read back |
 | `make tile-views`, `make top-gds` | a level to its views or GDS, from the stage whose inputs changed |
 | `make checks`, `make checks-bad` | the ten own checks beside sign-off, and each on its broken input |
