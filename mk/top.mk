@@ -192,7 +192,7 @@ $(TOP_PNR_ECO_STAMP): $(TOP_PNR_ROUTE_STAMP)
 	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TOP_ECO_SDC_INPUT=5_route_clocked.odb TOP_ECO_SDC_OUTPUT=5_route_eco.sdc,flow/top/eco_sdc.tcl,5_4_eco_sdc_clocked,eco_sdc_2)
 	$(call eco_stage_recipe,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,flow/top/eco_route_plan.tcl,5_route_clocked.odb)
 	cp $(TOP_PNR_RESULTS)/5_route_eco_cells.tcl $(TOP_PNR_RESULTS)/5_route_eco_cells_1.tcl
-	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route.odb,flow/top/eco_route_plan.tcl,5_11_eco_plan,eco_plan_2)
+	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route.odb TOP_ECO_SIZE_MARGIN=$(TOP_ECO_LAST_SIZE_MARGIN),flow/top/eco_route_plan.tcl,5_11_eco_plan,eco_plan_2)
 	$(call eco_route_attempts,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),$(TOP_PNR_RESULTS),flow/top/eco_route.tcl,5_route.odb,5_route_eco_routed_2.odb,eco_route_round_2,5_12_eco_route)
 	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route_eco_routed_2.odb TILE_ECO_SWAPS=5_route_eco_swaps_3.tcl TILE_ECO_OUTPUT=5_route.odb,flow/tile/eco.tcl,5_13_eco,eco_3)
 	$(call eco_step,$(TOP_ECO_RUN),$(TOP_PNR_BUILD),TILE_ECO_INPUT=5_route_eco_routed_2.odb TILE_ECO_SWAPS=5_route_eco_swaps_3.tcl TILE_ECO_OUTPUT=5_route.odb,flow/tile/eco_apply.tcl,5_14_eco_apply,eco_apply_3)

@@ -37,6 +37,16 @@ TOP_ECO_SLEW_REPEAT_REACH = 40
 # flow's extraction) gets a stronger driver. Sign-off read 74.8 ps at SS for 61.5 ps at TT
 # on release-008's worst leaf, against the TT limit of 60 ps.
 TOP_ECO_CLOCK_SIZE_SLEW = 62
+# Late clock leaves: a leaf whose latest register reads past this arrival (ps, slow corner,
+# flow's extraction) gets the strongest driver of the list. The flat check's limit is 595 ps;
+# in release-010 the flow read its latest register at 595.1 ps before the ECO, and at the end
+# sign-off's parasitics read 595.0 ps on the registers of a column-2 leaf that the ECO had
+# not touched; BUFx16f in place of its BUFx8 brought them to 585.2 ps on those parasitics.
+TOP_ECO_CLOCK_LATE = 588
+# Setup margin of the sizing in the second round's plan (ps). In release-010 that round sized
+# the worst paths to 11.1 ps, its route took 13.8 ps from one of them, and the swaps after it
+# left -0.3 ps, the only setup miss at sign-off.
+TOP_ECO_LAST_SIZE_MARGIN = 25
 
 # Clock pins: no clock buffer is added. The top's tree is balanced across the
 # band and the tiles' registers, and a buffer of its own would move a
@@ -48,12 +58,9 @@ TOP_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 # Targets at the slow corner on the flow's extracted wires. Sign-off's clock arrivals on
 # top-031 were 0.9575 times the flow's less 12.6 ps (fit over its 22,293 register sinks,
 # residual within 1.8 ps), so its 47.15 ps port window is 49.2 ps here; 43 leaves 6 ps.
-# The skew target is set by the fast corner. In release-009 the flat check read 87.9 ps
-# of skew slow but 100.5 ps fast, from the band's earliest registers (499.3 ps slow,
-# 315.6 ps fast) to u_tile_lower_3's latest (581.7 ps slow, 416.0 ps fast): band
-# arrivals scale by 0.63 to the fast corner and the tiles' by 0.72. For 96 ps fast the
-# band's earliest must reach about 507 ps slow, 82 ps under the ceiling.
-TOP_CLOCK_SKEW_TARGET = 82
+# The skew target counts from the latest register. Release-010, with the clock gates split
+# before the tree, read 88.8 ps of flat skew slow and 76.4 ps fast at this target.
+TOP_CLOCK_SKEW_TARGET = 88
 TOP_CLOCK_PORT_WINDOW = 43
 TOP_CLOCK_SETUP_FLOOR = $(TOP_ECO_SETUP_FLOOR)
 TOP_CLOCK_HOLD_TARGET = $(TOP_ECO_HOLD_TARGET)
@@ -68,9 +75,10 @@ TOP_CLOCK_FIRST_STAGE = 20
 TOP_CLOCK_NEXT_STAGE  = 16.5
 TOP_CLOCK_MAX_STAGES  = 4
 TOP_CLOCK_MIN_WISH    = 2
-# No register goes past the flat check's 595 ps less 6 ps: in a first build of this ECO
-# stages counted at 20 ps took two registers from 594 to 596.8 ps.
-TOP_CLOCK_CEILING     = 589
+# No register goes past the flat check's 595 ps less 10 ps. In release-010 the moved
+# registers came 1.5 to 6.6 ps later than planned on sign-off's parasitics, and a leaf
+# planned under the ceiling of 589 ps gave one of its registers 595.1 ps.
+TOP_CLOCK_CEILING     = 585
 # Sinks that stay on a leaf net whose other sinks move came up to 10.5 ps earlier in that
 # build, so those within 12 ps of the target move as well.
 TOP_CLOCK_SPLIT_MARGIN = 12
@@ -87,7 +95,7 @@ TOP_ECO_ENV = TILE_SDC=$(abspath $(TOP_PNR_RESULTS))/5_route_eco.sdc \
 	TILE_ECO_SLEW_TARGET=$(TOP_ECO_SLEW_TARGET) TILE_ECO_SLEW_LOADS=$(TOP_ECO_SLEW_LOADS) \
 	TILE_ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) TILE_ECO_SLEW_WHOLE_NET=$(TOP_ECO_SLEW_WHOLE_NET) \
 	TOP_ECO_SLEW_DRIVER_REACH=$(TOP_ECO_SLEW_DRIVER_REACH) TOP_ECO_SLEW_REPEAT_REACH=$(TOP_ECO_SLEW_REPEAT_REACH) \
-	TOP_ECO_CLOCK_SIZE_SLEW=$(TOP_ECO_CLOCK_SIZE_SLEW) \
+	TOP_ECO_CLOCK_SIZE_SLEW=$(TOP_ECO_CLOCK_SIZE_SLEW) TOP_ECO_CLOCK_LATE=$(TOP_ECO_CLOCK_LATE) \
 	TILE_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TILE_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
 	TOP_ECO_TILE_HOLD_TARGET=$(TOP_ECO_TILE_HOLD_TARGET) \
 	TOP_CLOCK_SKEW_TARGET=$(TOP_CLOCK_SKEW_TARGET) TOP_CLOCK_PORT_WINDOW=$(TOP_CLOCK_PORT_WINDOW) \

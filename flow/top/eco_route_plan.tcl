@@ -148,13 +148,16 @@ foreach net_name [lsort [dict keys $slew_loads]] {
 }
 utl::info FLW 995 "$strengthened drivers of grouped nets sized up."
 
-# Clock leaves over the slew target
+# Clock leaves over the slew target or past the late arrival
 # Release-008 failed sign-off's clock slew at TT on three crossbar registers of
 # clknet_leaf_351_clock_column_3_net_regs (61.5 ps against 60): its BUFx8
 # gave its 20 sinks 74.8 ps at the slow corner under the crowded east of the
 # band. The driver of a leaf whose register clock pins read over
-# TOP_ECO_CLOCK_SIZE_SLEW here is sized up one step of CLOCK_SIZES; the
-# stronger buffer brings those sinks a few ps earlier.
+# TOP_ECO_CLOCK_SIZE_SLEW here is sized up one step of clock_sizes; the
+# stronger buffer brings those sinks a few ps earlier. The driver of a leaf
+# whose latest register reads past TOP_ECO_CLOCK_LATE goes to the last of
+# clock_sizes: release-010 missed the flat insertion limit by 0.1 ps on a leaf
+# that the clock ECO had not touched.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_sized 0
@@ -164,6 +167,7 @@ foreach net [$block getNets] {
     }
     set driver "NULL"
     set worst 0.0
+    set latest 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
@@ -175,27 +179,40 @@ foreach net [$block getNets] {
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {[llength $pin] == 1} {
             set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
         }
     }
-    if {$driver eq "NULL" || $worst <= $::env(TOP_ECO_CLOCK_SIZE_SLEW)} {
+    set late [expr {$latest > $::env(TOP_ECO_CLOCK_LATE)}]
+    if {$driver eq "NULL" || ($worst <= $::env(TOP_ECO_CLOCK_SIZE_SLEW) && !$late)} {
         continue
     }
     set cell [$driver getInst]
     set step [lsearch -exact $clock_sizes [[$cell getMaster] getName]]
     if {$step < 0 || $step == [llength $clock_sizes] - 1} {
-        utl::info FLW 997 [format "%s: clock slew %.1f ps, driver %s (%s) not sized." [$net getName] $worst \
-            [$cell getName] [[$cell getMaster] getName]]
+        utl::info FLW 997 [format "%s: clock slew %.1f ps, latest %.1f ps, driver %s (%s) not sized." \
+            [$net getName] $worst $latest [$cell getName] [[$cell getMaster] getName]]
         continue
     }
-    set stronger [lindex $clock_sizes [expr {$step + 1}]]
-    utl::info FLW 998 [format "%s: clock slew %.1f ps, driver %s sized from %s to %s." [$net getName] $worst \
-        [$cell getName] [[$cell getMaster] getName] $stronger]
+    if {$late} {
+        set stronger [lindex $clock_sizes end]
+    } else {
+        set stronger [lindex $clock_sizes [expr {$step + 1}]]
+    }
+    utl::info FLW 998 [format "%s: clock slew %.1f ps, latest %.1f ps, driver %s sized from %s to %s." \
+        [$net getName] $worst $latest [$cell getName] [[$cell getMaster] getName] $stronger]
     $cell swapMaster [[ord::get_db] findMaster $stronger]
     incr clock_sized
 }
 utl::info FLW 999 "$clock_sized clock drivers sized up."
 
-repair_timing -setup -sequence sizeup -setup_margin $setup_floor -skip_pin_swap -skip_gate_cloning \
+# The last round's plan sizes to TOP_ECO_SIZE_MARGIN (mk/top.mk), the first to the setup floor.
+if {[info exists ::env(TOP_ECO_SIZE_MARGIN)]} {
+    set size_margin $::env(TOP_ECO_SIZE_MARGIN)
+} else {
+    set size_margin $setup_floor
+}
+utl::info FLW 1015 "Setup sizing to a margin of $size_margin ps."
+repair_timing -setup -sequence sizeup -setup_margin $size_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
