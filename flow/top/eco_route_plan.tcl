@@ -148,16 +148,13 @@ foreach net_name [lsort [dict keys $slew_loads]] {
 }
 utl::info FLW 995 "$strengthened drivers of grouped nets sized up."
 
-# Clock leaves over the slew target or past the late arrival
+# Clock leaves over the slew target
 # Release-008 failed sign-off's clock slew at TT on three crossbar registers of
 # clknet_leaf_351_clock_column_3_net_regs (61.5 ps against 60): its BUFx8
 # gave its 20 sinks 74.8 ps at the slow corner under the crowded east of the
 # band. The driver of a leaf whose register clock pins read over
-# TOP_ECO_CLOCK_SIZE_SLEW here is sized up one step of clock_sizes; the
-# stronger buffer brings those sinks a few ps earlier. The driver of a leaf
-# whose latest register reads past TOP_ECO_CLOCK_LATE goes to the last of
-# clock_sizes: release-010 missed the flat insertion limit by 0.1 ps on a leaf
-# that the clock ECO had not touched.
+# TOP_ECO_CLOCK_SIZE_SLEW here is sized up one step of CLOCK_SIZES; the
+# stronger buffer brings those sinks a few ps earlier.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_sized 0
@@ -167,7 +164,6 @@ foreach net [$block getNets] {
     }
     set driver "NULL"
     set worst 0.0
-    set latest 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
@@ -179,31 +175,107 @@ foreach net [$block getNets] {
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {[llength $pin] == 1} {
             set worst [expr {max($worst, [get_property $pin slew_max])}]
-            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
         }
     }
-    set late [expr {$latest > $::env(TOP_ECO_CLOCK_LATE)}]
-    if {$driver eq "NULL" || ($worst <= $::env(TOP_ECO_CLOCK_SIZE_SLEW) && !$late)} {
+    if {$driver eq "NULL" || $worst <= $::env(TOP_ECO_CLOCK_SIZE_SLEW)} {
         continue
     }
     set cell [$driver getInst]
     set step [lsearch -exact $clock_sizes [[$cell getMaster] getName]]
     if {$step < 0 || $step == [llength $clock_sizes] - 1} {
-        utl::info FLW 997 [format "%s: clock slew %.1f ps, latest %.1f ps, driver %s (%s) not sized." \
-            [$net getName] $worst $latest [$cell getName] [[$cell getMaster] getName]]
+        utl::info FLW 997 [format "%s: clock slew %.1f ps, driver %s (%s) not sized." [$net getName] $worst \
+            [$cell getName] [[$cell getMaster] getName]]
         continue
     }
-    if {$late} {
-        set stronger [lindex $clock_sizes end]
-    } else {
-        set stronger [lindex $clock_sizes [expr {$step + 1}]]
-    }
-    utl::info FLW 998 [format "%s: clock slew %.1f ps, latest %.1f ps, driver %s sized from %s to %s." \
-        [$net getName] $worst $latest [$cell getName] [[$cell getMaster] getName] $stronger]
+    set stronger [lindex $clock_sizes [expr {$step + 1}]]
+    utl::info FLW 998 [format "%s: clock slew %.1f ps, driver %s sized from %s to %s." [$net getName] $worst \
+        [$cell getName] [[$cell getMaster] getName] $stronger]
     $cell swapMaster [[ord::get_db] findMaster $stronger]
     incr clock_sized
 }
 utl::info FLW 999 "$clock_sized clock drivers sized up."
+
+# Late clock leaves
+# Release-010 missed the flat insertion limit (595 ps) by 0.1 ps on the
+# registers of a column-2 leaf that the clock ECO had not touched: its parent,
+# a BUFx12 driving 17 leaf buffers, gave them 60 ps of slew, and BUFx16f in its
+# place brings them 9.7 ps earlier on sign-off's parasitics. Leaves whose latest
+# register reads past TOP_ECO_CLOCK_LATE are listed first, so that no sizing
+# moves the others. A parent buffer that drives two or more of them goes to the
+# last of clock_sizes; a late leaf under any other parent has its own driver
+# sized so.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+set late_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"
+            || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1} {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+    }
+    set leaf [net_driver $net]
+    if {$latest > $::env(TOP_ECO_CLOCK_LATE) && $leaf ne "NULL"} {
+        lappend late_leaves [list $leaf $latest]
+    }
+}
+set parents [dict create]
+foreach entry $late_leaves {
+    lassign $entry leaf latest
+    set input [$leaf findITerm A]
+    set parent "NULL"
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set parent [net_driver [$input getNet]]
+    }
+    if {$parent ne "NULL"} {
+        dict lappend parents [$parent getName] $entry
+    }
+}
+set late_cells [dict create]
+foreach entry $late_leaves {
+    lassign $entry leaf latest
+    set input [$leaf findITerm A]
+    set parent "NULL"
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set parent [net_driver [$input getNet]]
+    }
+    if {$parent ne "NULL" && [llength [dict get $parents [$parent getName]]] >= 2} {
+        set cell $parent
+    } else {
+        set cell $leaf
+    }
+    if {![dict exists $late_cells [$cell getName]]} {
+        dict set late_cells [$cell getName] [list $cell $latest]
+    }
+}
+set strongest [lindex $clock_sizes end]
+set late_sized 0
+dict for {name entry} $late_cells {
+    lassign $entry cell latest
+    set old [[$cell getMaster] getName]
+    if {[lsearch -exact $clock_sizes $old] < 0 || $old eq $strongest} {
+        utl::info FLW 1016 [format "%s (%s): a leaf below it reads %.1f ps; not sized." $name $old $latest]
+        continue
+    }
+    utl::info FLW 1017 [format "%s: a leaf below it reads %.1f ps; sized from %s to %s." $name $latest $old $strongest]
+    $cell swapMaster [[ord::get_db] findMaster $strongest]
+    incr late_sized
+}
+utl::info FLW 1018 "$late_sized clock buffers above late leaves sized up."
 
 # The last round's plan sizes to TOP_ECO_SIZE_MARGIN (mk/top.mk), the first to the setup floor.
 if {[info exists ::env(TOP_ECO_SIZE_MARGIN)]} {
