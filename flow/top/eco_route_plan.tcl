@@ -229,30 +229,26 @@ foreach net [$block getNets] {
         }
     }
     set leaf [net_driver $net]
-    if {$latest > $::env(TOP_ECO_CLOCK_LATE) && $leaf ne "NULL"} {
-        lappend late_leaves [list $leaf $latest]
+    if {$latest <= $::env(TOP_ECO_CLOCK_LATE) || $leaf eq "NULL"} {
+        continue
     }
-}
-set parents [dict create]
-foreach entry $late_leaves {
-    lassign $entry leaf latest
     set input [$leaf findITerm A]
     set parent "NULL"
     if {$input ne "NULL" && [$input getNet] ne "NULL"} {
         set parent [net_driver [$input getNet]]
     }
+    lappend late_leaves [list $leaf $latest $parent]
+}
+set parents [dict create]
+foreach entry $late_leaves {
+    lassign $entry leaf latest parent
     if {$parent ne "NULL"} {
-        dict lappend parents [$parent getName] $entry
+        dict lappend parents [$parent getName] $leaf
     }
 }
 set late_cells [dict create]
 foreach entry $late_leaves {
-    lassign $entry leaf latest
-    set input [$leaf findITerm A]
-    set parent "NULL"
-    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set parent [net_driver [$input getNet]]
-    }
+    lassign $entry leaf latest parent
     if {$parent ne "NULL" && [llength [dict get $parents [$parent getName]]] >= 2} {
         set cell $parent
     } else {
