@@ -117,3 +117,4 @@ release-008,2026-12-24,both,signoff,fd64fe5,9.2,0.0,7.7,0,,,104013,"make signoff
 release-009,2026-12-24,both,signoff,92fca37,9.9,0.0,7.5,0,0,16838.0,103982,"make signoff resumed from release-008 stages (top from its ECO stage), 15:23-18:49: tile SIGNOFF PASS (27); top SIGNOFF PASS (29): setup +9.9/+137.7/+212.2, hold +23.4/+13.0/+7.5 ps, clock slew 49.2 ps at TT, port skew 41.4 ps; own checks: flat insertion 587.2 ps, skew 87.9 ps slow but 100.5 ps fast (fail), clock gate span 55.1 um (fail); throughput 100/100/26 and checks-bad passed"
 ci-026,2026-12-24,both,ci,f405b20,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-010: 19 min; 6 passed 0 failed"
 release-010,2026-12-24,both,signoff,d9a4be8,-0.3,-0.3,8.0,0,0,,103714,"make signoff from an empty build folder, 15:31-21:17 (346 min): tile SIGNOFF PASS (27); top CTS split 3 clock gates into 4 clones, global route gate overflow 0 setup +0.9 ps; top SIGNOFF FAIL (28 passed, equivalence included): setup -0.31 ps at SS on 1 of 49571 endpoints, TT/FF +154.6/+221.9, hold +23.3/+13.4/+8.0 ps; own checks: gate check pass (widest 30.6 um), flat skew 88.8/76.4 ps pass, flat insertion 595.1 ps and flat setup -0.3 ps slow fail; throughput and checks-bad passed"
+ci-028,2026-12-24,both,ci,f2db085,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, beside release-011: 15 min; 6 passed 0 failed"
