@@ -118,3 +118,5 @@ release-009,2026-12-24,both,signoff,92fca37,9.9,0.0,7.5,0,0,16838.0,103982,"make
 ci-026,2026-12-24,both,ci,f405b20,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, at nice 19 beside release-010: 19 min; 6 passed 0 failed"
 release-010,2026-12-24,both,signoff,d9a4be8,-0.3,-0.3,8.0,0,0,,103714,"make signoff from an empty build folder, 15:31-21:17 (346 min): tile SIGNOFF PASS (27); top CTS split 3 clock gates into 4 clones, global route gate overflow 0 setup +0.9 ps; top SIGNOFF FAIL (28 passed, equivalence included): setup -0.31 ps at SS on 1 of 49571 endpoints, TT/FF +154.6/+221.9, hold +23.3/+13.4/+8.0 ps; own checks: gate check pass (widest 30.6 um), flat skew 88.8/76.4 ps pass, flat insertion 595.1 ps and flat setup -0.3 ps slow fail; throughput and checks-bad passed"
 ci-028,2026-12-24,both,ci,f2db085,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, beside release-011: 15 min; 6 passed 0 failed"
+release-011,2026-12-25,both,signoff,b6cb0e7,11.0,0.0,5.0,0,0,16784.2,103746,"make signoff from an empty build folder, 22:36-04:07 (331 min): tile SIGNOFF PASS (27); top SIGNOFF FAIL (28 passed): slack failed only on the stale pending row tau_top:slack, every timing item met, setup +11.0/+143.8/+208.6, hold +23.6/+14.0/+5.0 ps; own checks 9 of 10: flat insertion 598.9 ps slow fail (column-2 leaf below a clock buffer the ECO sized and routed again), skew 96.8/85.9 ps, flat setup +11.0 ps pass; gate check, throughput 100/100/26 and checks-bad passed"
+release-011-slack,2026-12-25,top,signoff,237f00f,11.0,0.0,5.0,,,,,"signoff run signoff/tau_top.toml --only slack on release-011's database with the pending row removed, own output folder: PASS, 36 of 36 items; one group, not a whole sign-off"

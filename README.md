@@ -12,18 +12,19 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 
 **Status.** Release 1.0 is not made. On the current RTL both levels gave
 SIGNOFF PASS in release-009 (commit 92fca37, `tau_tile` 27 checks, `tau_top`
-29), a `make signoff` resumed from release-008's stages that redid the top's
-ECO stage and everything after it; two own checks failed there, the flat
-clock skew at the fast corner (100.5 ps against 100 ps) and the span of one
-clock gate (55.1 um against 50 um). The next commit's `make signoff` from an
-empty build folder, release-010 (d9a4be8, 346 minutes), passed both, the span
-by the clock gate split, and the top's sign-off failed only on setup, -0.31 ps
-at SS on one endpoint, with the flat check's latest arrival at 595.1 ps
-against 595 ps. `signoff/pending` lists these. The skew target of c5ca5ae
-has not yet run. The figures below come from the commits that
+29), a `make signoff` resumed from release-008's stages. The latest
+`make signoff` from an empty build folder, release-011 (b6cb0e7, 331
+minutes), gave the tile SIGNOFF PASS and the top SIGNOFF FAIL on one item
+only: the pending row for setup, which that commit still carried, had nothing
+left to cover (setup +11.0 ps at SS, every corner met). With the row removed,
+sign-off's slack group on the same database passes, 36 of 36 items
+(setup +11.0 ps, hold +5.0 ps), as a rerun of that group alone. One own check
+failed there: the flat clock's latest arrival, 598.9 ps against 595 ps, on one
+column-2 leaf below a clock buffer that the ECO had sized and routed again.
+`signoff/pending` lists it. The figures below come from the commits that
 `runs/runs.csv` names for each run.
 
-![Routed block of release-009](runs/release-009-routed.png)
+![Routed block of release-011](runs/release-011-routed.png)
 
 ## Targets and results
 
@@ -46,32 +47,38 @@ timing and power are estimates.
 | tile outline, utilization | at most 12,400 um2 | 136.08 x 90.72 um (12,345 um2), 56.6% | tile-019 |
 | tile IR drop, power | 1.5%, measured | 0.33% VDD, 0.35% VSS, 15.09 mW | tile-019 |
 | tile SLVT share, hold buffers | 35%, 8% | 19.2%, 6.38% | tile-019 |
-| block sign-off | SIGNOFF PASS | PASS, 29 checks (release-008 FAIL, 4 slew pins and 3 clock pins) | release-009 |
-| block setup, SS / TT / FF | 0 | +9.9 / +137.7 / +212.2 ps | release-009 |
-| block hold, SS / TT / FF | 0 | +23.4 / +13.0 / +7.5 ps | release-009 |
+| block sign-off | SIGNOFF PASS | FAIL, 28 passed: only the stale pending row for setup (release-009: PASS, 29 checks) | release-011 |
+| block setup, SS / TT / FF | 0 | +11.0 / +143.8 / +208.6 ps | release-011 |
+| block hold, SS / TT / FF | 0 | +23.6 / +14.0 / +5.0 ps | release-011 |
 | block slew and capacitance | 320 ps, 23 fF | 279.8 ps, 16.6 fF | release-009 |
 | block clock slew at TT, port skew at SS | 60 ps, 47.2 ps | 49.2 ps, 41.4 ps | release-009 |
 | block routing markers, DRC, LVS | clean | 0, clean, pass | release-009 |
 | block outline, utilization | at most 168,000 um2 | 586.27 x 284.85 um (167,000 um2), 72.7% | release-009 |
 | block IR drop, power | 1.5%, measured | 1.19% VDD, 0.78% VSS; 281.4 mW with the eight tiles' own runs | release-009 |
 | global route overflow, setup before detail route | 0, within 5% | 0, +0.8 ps | top-031 |
-| `make signoff` from an empty build folder | within about 6 hours | 346 minutes, beside another run for 198 of them | release-010 |
-| flat clock over all registers, slow / fast | 595 ps, skew 100 ps | 587.2 / 416.0 ps, skew 87.9 / 100.5 ps: **fast skew missed** | release-009 (`make checks`) |
-| flat setup / hold, slow and fast | 0 | +11.9 / +13.6 ps slow, +205.4 / +7.3 ps fast | release-009 (`make checks`) |
-| clock gate register span, enable reach | about 50 um, 100 um | 30.6 um after the split (release-009: 55.1 um); enables within 63.7 um in release-009 | release-010 (`make checks`) |
+| `make signoff` from an empty build folder | within about 6 hours | 331 minutes, beside a CI run for 15 of them | release-011 |
+| flat clock over all registers, slow / fast | 595 ps, skew 100 ps | 598.9 / 407.3 ps, skew 96.8 / 85.9 ps: **slow insertion missed** | release-011 (`make checks`) |
+| flat setup / hold, slow and fast | 0 | +11.0 / +12.8 ps slow, +201.3 / +5.0 ps fast | release-011 (`make checks`) |
+| clock gate register span, enable reach | about 50 um, 100 um | 121 gates pass after the split (release-010: widest 30.6 um; release-009 unsplit: 55.1 um); enables within 63.7 um in release-009 | release-011 (`make checks`) |
 
 ## Open items
 
-`signoff/pending` lists the misses of release-010.
+`signoff/pending` lists the miss of release-011.
 
 - Release 1.0 needs one `make signoff` from an empty build folder with SIGNOFF
-  PASS at both levels and every own check passing. release-010 missed setup
-  by 0.31 ps at SS on `fetch_edge[7].buffer.data[7]` and the flat latest
-  arrival by 0.1 ps, at column 3's crossbar and feeder registers; those
-  paths were not traced.
-- The flat clock skew at the fast corner read 100.5 ps in release-009 and
-  76.4 ps in release-010. The skew target of c5ca5ae (82 ps at the slow
-  corner, from release-009) has not yet run.
+  PASS at both levels and every own check passing. In release-011 the top
+  met every sign-off item but the stale pending row, and the flat clock's
+  latest arrival read 598.9 ps. The cell ECO had given BUFx16f to the BUFx12
+  above 17 late leaves of column 2; the stronger buffer moved 3.1 um when
+  legalized, and the ECO route's new wire to its leaves took 23.7 ps with
+  79.7 ps of slew (release-010's tree wire: 12.9 ps, 60.2 ps), so the leaves
+  came later, not earlier (runs/release-011.rst). A fix at the tree stage, or
+  a sizing that keeps the buffer's place and route, is not yet made.
+- The top's stages before the ECO do not repeat between runs of the same
+  inputs: release-011's global route and clock arrivals differ from
+  release-010's (setup +0.5 against +0.9 ps, latest band register 589.8
+  against 595.1 ps), and its tile has 46,777 cells against 46,772. The cause
+  was not traced.
 - The size is about twice the requirement's estimate in the tile and six
   times in the top (table above). It is listed as a miss and not reduced.
 - The top's rebuild does not repeat top-033's placement: release-004 had the
@@ -109,7 +116,7 @@ with pytest. Only the ASAP7 kit of the flow is used.
 | command | what it does |
 |---|---|
 | `make test` | the test command: model tests, lock, signoff's function checks of both levels and the top's mutants, the four-state run, the tile to placement with early sign-off, and the top's synthesis with early sign-off |
-| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run (346 minutes from an empty folder in release-010) |
+| `make signoff` | both levels to GDS, full sign-off of each, every own check and its broken input, and the throughput run (331 minutes from an empty folder in release-011) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin order of tile and block, each read back |
 | `make tile-views`, `make top-gds` | a level to its views or GDS, from the stage whose inputs changed |
 | `make checks`, `make checks-bad` | the ten own checks beside sign-off, and each on its broken input |
