@@ -68,8 +68,8 @@ timing and power are estimates.
 - Release 1.0 needs one `make signoff` from an empty build folder with SIGNOFF
   PASS at both levels and every own check passing. In release-011 the top
   met every sign-off item but the stale pending row, and the flat clock's
-  latest arrival read 598.9 ps. The cell ECO had given BUFx16f to the BUFx12
-  above 17 late leaves of column 2; the stronger buffer moved 3.1 um when
+  latest arrival read 598.9 ps. The cell ECO had given BUFx16f to a BUFx12
+  of column 2 whose 17 leaves read up to 589.8 ps; the stronger buffer moved 3.1 um when
   legalized, and the ECO route's new wire to its leaves took 23.7 ps with
   79.7 ps of slew (release-010's tree wire: 12.9 ps, 60.2 ps), so the leaves
   came later, not earlier (runs/release-011.rst). A fix at the tree stage, or
