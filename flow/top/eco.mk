@@ -37,13 +37,13 @@ TOP_ECO_SLEW_REPEAT_REACH = 40
 # flow's extraction) gets a stronger driver. Sign-off read 74.8 ps at SS for 61.5 ps at TT
 # on release-008's worst leaf, against the TT limit of 60 ps.
 TOP_ECO_CLOCK_SIZE_SLEW = 62
-# Late clock leaves: leaves whose latest register reads past this arrival (ps, slow corner,
-# flow's extraction) get the strongest clock buffer above them (flow/top/eco_route_plan.tcl).
-# The flat check's limit is 595 ps. In release-010 the flow read its latest register at
-# 595.1 ps before the ECO, and sign-off's parasitics read 595.0 ps at the end on the
-# registers of a column-2 leaf that the ECO had not touched; BUFx16f in place of the BUFx12
-# above that leaf brought them to 585.4 ps on those parasitics.
-TOP_ECO_CLOCK_LATE = 588
+# Late clock leaves: a leaf whose latest register reads past this arrival (ps, slow corner,
+# flow's extraction) gets the strongest clock buffer as its driver, or above it where its
+# driver is that already (flow/top/eco_route_plan.tcl). The flat check's limit is 595 ps.
+# A leaf that no ECO touched moved 0.5 ps from the second round's plan to sign-off in
+# release-011; sizing a buffer reroutes its net, which can also make the leaf later (9 ps
+# there), so only leaves within 2 ps of the limit are sized.
+TOP_ECO_CLOCK_LATE = 593
 # Setup margin of the sizing in the second round's plan (ps). In release-010 that round sized
 # the worst paths to 11.1 ps, its route took 13.8 ps from one of them, and the swaps after it
 # left -0.3 ps, the only setup miss at sign-off.

@@ -197,13 +197,15 @@ utl::info FLW 999 "$clock_sized clock drivers sized up."
 
 # Late clock leaves
 # Release-010 missed the flat insertion limit (595 ps) by 0.1 ps on the
-# registers of a column-2 leaf that the clock ECO had not touched: its parent,
-# a BUFx12 driving 17 leaf buffers, gave them 60 ps of slew, and BUFx16f in its
-# place brings them 9.7 ps earlier on sign-off's parasitics. Leaves whose latest
-# register reads past TOP_ECO_CLOCK_LATE are listed first, so that no sizing
-# moves the others. A parent buffer that drives two or more of them goes to the
-# last of clock_sizes; a late leaf under any other parent has its own driver
-# sized so.
+# registers of a column-2 leaf that the clock ECO had not touched. Release-011
+# sized that leaf's parent, a BUFx12 driving 17 leaf buffers, to BUFx16f at
+# 589.8 ps: legalization moved it 3.1 um, the router gave its net a new tree
+# (23.7 ps of wire against 12.9), and the leaf came to 598.9 ps. A leaf that no
+# ECO touches moved 0.5 ps between the second round's plan and sign-off there.
+# So only leaves whose latest register reads past TOP_ECO_CLOCK_LATE, close to
+# the limit, are sized, each at its own driver, whose net is short; the parent
+# is sized only when that driver is already the last of clock_sizes. Leaves are
+# listed first, so that no sizing moves the others.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -239,35 +241,27 @@ foreach net [$block getNets] {
     }
     lappend late_leaves [list $leaf $latest $parent]
 }
-set parents [dict create]
-foreach entry $late_leaves {
-    lassign $entry leaf latest parent
-    if {$parent ne "NULL"} {
-        dict lappend parents [$parent getName] $leaf
-    }
-}
+set strongest [lindex $clock_sizes end]
 set late_cells [dict create]
 foreach entry $late_leaves {
     lassign $entry leaf latest parent
-    if {$parent ne "NULL" && [llength [dict get $parents [$parent getName]]] >= 2} {
+    set cell $leaf
+    if {[[$leaf getMaster] getName] eq $strongest && $parent ne "NULL"} {
         set cell $parent
-    } else {
-        set cell $leaf
     }
     if {![dict exists $late_cells [$cell getName]]} {
         dict set late_cells [$cell getName] [list $cell $latest]
     }
 }
-set strongest [lindex $clock_sizes end]
 set late_sized 0
 dict for {name entry} $late_cells {
     lassign $entry cell latest
     set old [[$cell getMaster] getName]
     if {[lsearch -exact $clock_sizes $old] < 0 || $old eq $strongest} {
-        utl::info FLW 1016 [format "%s (%s): a leaf below it reads %.1f ps; not sized." $name $old $latest]
+        utl::info FLW 1016 [format "%s (%s): a leaf at or below it reads %.1f ps; not sized." $name $old $latest]
         continue
     }
-    utl::info FLW 1017 [format "%s: a leaf below it reads %.1f ps; sized from %s to %s." $name $latest $old $strongest]
+    utl::info FLW 1017 [format "%s: a leaf at or below it reads %.1f ps; sized from %s to %s." $name $latest $old $strongest]
     $cell swapMaster [[ord::get_db] findMaster $strongest]
     incr late_sized
 }
