@@ -21,8 +21,10 @@ sign-off's slack group on the same database passes, 36 of 36 items
 (setup +11.0 ps, hold +5.0 ps), as a rerun of that group alone. One own check
 failed there: the flat clock's latest arrival, 598.9 ps against 595 ps, on one
 column-2 leaf below a clock buffer that the ECO had sized and routed again.
-`signoff/pending` lists it. The figures below come from the commits that
-`runs/runs.csv` names for each run.
+`signoff/pending` lists it. The next such run, release-012 (4acebe9), passed
+the tile and stopped at the top's global route gate (setup -70.7 ps against
+-47.2 ps, on paths from `core_reset`). The figures below come from the
+commits that `runs/runs.csv` names for each run.
 
 ![Routed block of release-011](runs/release-011-routed.png)
 
@@ -72,13 +74,23 @@ timing and power are estimates.
   of column 2 whose 17 leaves read up to 589.8 ps; the stronger buffer moved 3.1 um when
   legalized, and the ECO route's new wire to its leaves took 23.7 ps with
   79.7 ps of slew (release-010's tree wire: 12.9 ps, 60.2 ps), so the leaves
-  came later, not earlier (runs/release-011.rst). A fix at the tree stage, or
-  a sizing that keeps the buffer's place and route, is not yet made.
+  came later, not earlier (runs/release-011.rst). Commit 4acebe9 sizes only
+  leaves past 593 ps, at their own driver. Replayed on release-010's build,
+  that brought the five sized leaves 3.7 to 6.1 ps earlier and their
+  siblings under the same BUFx12 up to 4.9 ps later, so the latest register
+  went from 595.1 to 595.5 ps (runs/release-012.rst). A fix at the tree
+  stage for that 17-leaf buffer is not yet made.
+- Release-012 stopped at the top's global route gate: setup -70.7 ps on paths
+  from `core_reset` in column 1 through 12 buffers to the record columns'
+  edge buffers in column 3, whose clock arrives 81 ps earlier. Release-011
+  passed the same gate at +0.5 ps. The reset's distribution has no margin
+  of its own in the flow.
 - The top's stages before the ECO do not repeat between runs of the same
   inputs: release-011's global route and clock arrivals differ from
   release-010's (setup +0.5 against +0.9 ps, latest band register 589.8
-  against 595.1 ps), and its tile has 46,777 cells against 46,772. The cause
-  was not traced.
+  against 595.1 ps), and release-012's global route read -70.7 ps. The tile
+  placed 46,772, 46,777 and 46,780 cells in releases 010 to 012, and the top
+  reads its timing views. The cause was not traced.
 - The size is about twice the requirement's estimate in the tile and six
   times in the top (table above). It is listed as a miss and not reduced.
 - The top's rebuild does not repeat top-033's placement: release-004 had the
