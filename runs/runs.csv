@@ -121,3 +121,5 @@ ci-028,2026-12-24,both,ci,f2db085,,,,,,,,"bash .ci/run on a clean clone with an 
 release-011,2026-12-25,both,signoff,b6cb0e7,11.0,0.0,5.0,0,0,16784.2,103746,"make signoff from an empty build folder, 22:36-04:07 (331 min): tile SIGNOFF PASS (27); top SIGNOFF FAIL (28 passed): slack failed only on the stale pending row tau_top:slack, every timing item met, setup +11.0/+143.8/+208.6, hold +23.6/+14.0/+5.0 ps; own checks 9 of 10: flat insertion 598.9 ps slow fail (column-2 leaf below a clock buffer the ECO sized and routed again), skew 96.8/85.9 ps, flat setup +11.0 ps pass; gate check, throughput 100/100/26 and checks-bad passed"
 release-011-slack,2026-12-25,top,signoff,237f00f,11.0,0.0,5.0,,,,,"signoff run signoff/tau_top.toml --only slack on release-011's database with the pending row removed, own output folder: PASS, 36 of 36 items; one group, not a whole sign-off"
 release-012,2026-12-25,both,signoff,4acebe9,-70.7,,,0,,,,"make signoff from an empty build folder, from 05:12: tile SIGNOFF PASS (27; 46780 cells, setup +10.7/+110.6/+162.6, hold +10.9/+9.4/+2.8 ps); top stopped at the global route gate at 07:08 (overflow 0, setup WNS -70.7 ps against -47.2 ps, paths from core_reset to column-3 edge buffers); later steps failed on the missing routed top and a full disk"
+ci-030,2026-12-25,both,ci,ab66665,,,,,,,,"bash .ci/run on a clean clone with an empty HOME, beside release-013: 13 min; 6 passed 0 failed"
+release-013,2026-12-25,both,signoff,4acebe9,2.8,0.0,7.9,0,0,16795.7,103641,"make signoff from an empty build folder, 07:16-12:26 (310 min): tile SIGNOFF PASS (27; 46770 cells); top global route gate -17.7 ps; top SIGNOFF PASS (29), setup +2.8/+155.8/+225.0, hold +25.2/+14.7/+7.9 ps, IR 0.82%, 281.2 mW; own checks 10 of 10: flat insertion 582.4/411.1 ps, skew 84.2/95.8 ps, flat setup +2.8 ps, hold +14.6/+7.5 ps, gate check 121 gates; throughput 100/100/26 and checks-bad passed"
