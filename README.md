@@ -14,7 +14,9 @@ slow corner (SS, 0.63 V, 100 C): eight copies of one hardened tile
 folder on commit 4acebe9, release-013 (310 minutes), gave SIGNOFF PASS for
 `tau_tile` (27 checks) and `tau_top` (29 checks), and every own check passed,
 the flat clock and timing over both levels included (latest register
-582.4 ps against 595 ps, flat setup +2.8 ps). `signoff/pending` is empty.
+582.4 ps against 595 ps, flat setup +2.8 ps). Its layout comes from the flow
+alone: every ECO in it is a scripted stage of `make signoff`, and no patch
+or metal change outside the flow exists. `signoff/pending` is empty.
 Release 1.0 (hand-off views, integration notes, tag) is not made. The
 figures below come from the commits that `runs/runs.csv` names for each run.
 
